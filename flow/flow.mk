@@ -3,7 +3,10 @@ FLOW_DIR := $(FLOW_ROOT)/build/flow
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_THREADS := 8
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
-FLOW_SDC ?= $(FLOW_ROOT)/constraints/kielce_ic.func.sdc
+# Synthesis reads the functional constraints; the stages after it read the flow's, which leave the
+# scan ports free for repair.
+SYNTH_SDC := $(FLOW_ROOT)/constraints/kielce_ic.func.sdc
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/kielce_ic.flow.sdc
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/kielce_ic/base
 FLOW_TOOLS := $(shell yosys -V) $(shell openroad -version)
@@ -45,8 +48,10 @@ SCAN_SETTINGS = SCAN_CHAINS=8
 PLACE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) TAP_REACH=$(TAP_REACH) CELL_PAD=$(CELL_PAD)
 
 # CLOCK TREE AND REPAIR
-# Hold repair adds delay where the fast corner needs it, with a margin for what routing changes.
-HOLD_SETTINGS = HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+# Hold repair adds delay where the fast corner needs it, with a margin for what routing changes:
+# at 10 ps, hold at FF went from +4.5 ps after global routing to -4.0 ps after detailed routing
+# (run r3).
+HOLD_SETTINGS = HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=20
 # No clock gate copy or register group reaches further than this, in um, in either direction.
 GROUP_SPAN = 40
 CTS_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CLOCK_WIRE_LAYER=M5 \
@@ -63,7 +68,7 @@ CTS_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CLOCK_WIRE_
 # (run r1): global routing leaves them more room there.
 LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.10 M5 0.15 M6 0.10 M7 0.10
 GROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) \
-  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" CELL_PAD=$(CELL_PAD) $(HOLD_SETTINGS)
+  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" CELL_PAD=$(CELL_PAD) SETUP_MARGIN=20 $(HOLD_SETTINGS)
 ROUTE_PASSES ?=
 ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PASSES=$(ROUTE_PASSES)
 
@@ -93,14 +98,14 @@ define flow_openroad
 	@cat $(FLOW_DIR)/logs/$(1).time
 endef
 
-$(eval $(call flow_hash,synth,$(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/open.tcl,$(SYNTH_SETTINGS)))
+$(eval $(call flow_hash,synth,$(FLOW_RTL) $(SYNTH_SDC) $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/open.tcl,$(SYNTH_SETTINGS)))
 $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.hash
 	@echo "flow: synthesis"
 	@mkdir -p $(FLOW_DIR)/synth
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL /usr/bin/time -f 'orfs_synth %e s' -o $(FLOW_DIR)/logs/orfs_synth.time \
 	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
 	  NUM_CORES=$(FLOW_THREADS) $(SYNTH_SETTINGS) VERILOG_FILES="$(abspath $(FLOW_RTL))" \
-	  SDC_FILE=$(abspath $(FLOW_SDC)) clean_synth synth >$(FLOW_DIR)/logs/orfs_synth.log 2>&1 \
+	  SDC_FILE=$(SYNTH_SDC) clean_synth synth >$(FLOW_DIR)/logs/orfs_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/orfs_synth.log; exit 1; }
 	@cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth/kielce_ic.v
 	@cat $(FLOW_DIR)/logs/orfs_synth.time

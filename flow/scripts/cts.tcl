@@ -156,19 +156,19 @@ for {set part 1} {$part < $parts} {incr part} {
 }
 puts "cts: $splits clock gate copies and $parts register group buffers added"
 
-# The enables of the split gates now run to every copy. The scan enable is freed for the repair,
-# since repair skips a constant net.
-set scan_ports [get_ports {scan_en scan_in*}]
-unset_case_analysis $scan_ports
+# The enables of the split gates now run to every copy.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $scan_ports
 detailed_placement
 
 # CLOCK TREES
+# No non-default rule: with the builder's default, 1,485 of 6,704 clock nets had double spacing, and
+# the first pass of detailed routing left about 1,900 of its 20,125 violations on clock nets (run r3).
+# The clock-pin slew was 42 ps at SS after routing, against the limit of 100 ps.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets \
+  -apply_ndr none
 
 # LEAF SPLITS
 # Some leaf nets still reach across a band or a channel, with clock-pin slews near 100 ps. The

@@ -22,7 +22,9 @@ report_corners route_global
 
 # REPAIR AT GLOBAL ROUTE
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# Setup came out 16 ps worse after detailed routing than at global routing (run r3): the repair here
+# aims that much higher.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement

@@ -7,17 +7,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# The functional SDC holds scan_en and scan_in at 0, and port buffering and repair both skip a
-# constant net, which would leave the scan enable of every flop and clock gate and the chain inputs
-# unbuffered. They are freed for these two steps alone. The depth of the enable's buffering is never
-# timed, since shift holds it at 1. Ports are buffered only now, after stitching has moved the scan
-# outputs off their ties. The slew margin leaves room for the moves of legalization.
-set scan_ports [get_ports {scan_en scan_in*}]
-unset_case_analysis $scan_ports
+# Ports are buffered only now, after stitching has moved the scan outputs off their ties. The flow
+# constraints leave scan_en and scan_in free, so the scan enable of every flop and clock gate and the
+# chain inputs are buffered too. The slew margin leaves room for the moves of legalization.
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $scan_ports
 
 # LEGALIZATION
 # The padding of global placement holds in every later legalization.
