@@ -144,5 +144,47 @@ netlist (41,449 cells, 6,383 flops, no memory inferred) the rtl check proved
 and found no difference in 64 random runs of 20,000 cycles for the other 329
 registers, which are the SEC-DED and parity logic.
 
-Not run yet: detailed routing to the end, fill, extraction, the final database
-and GDS, the hand-off views and the whole sign-off run.
+Sign-off on the one-pass route
+------------------------------
+
+``make signoff ROUTE_PASSES=0`` on a copy of commit 936f084 (the RTL of this
+run) went on from the first routing pass through fill, extraction, the final
+database, the GDS and the hand-off views. The flow's own report after
+extraction::
+
+    route: 20125 routing violations
+    route: slow setup WNS -23.2 ps, TNS -216.4 ps; hold WNS 12.9 ps, TNS 0.0 ps
+    route: fast setup WNS 200.9 ps, TNS 0.0 ps; hold WNS -4.0 ps, TNS -17.8 ps
+    route: clk slow latency mean 457.8 ps, 434.2 to 489.2 ps, skew 55.1 ps; port registers within 28.2 ps of the mean
+    route: 4424 hold buffers, 323.5 um2, 3.79% of 8538.6 um2 of cells
+    route: 138 slew and 0 capacitance violations
+
+The four own checks passed. The sign-off command was stopped during its DRC
+check, when the session that ran it ended, so this run has no verdict. The
+checks that had ended by then::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, parasitics,
+          corners, bench, crossings, coverage
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 138 pins over; worst place27228/A 0.2028 ns (at most 0.16)
+            fail slew/func/TT: 20 pins over; worst u_miss_unit.g_entry[19].u_payload_gate.u_cell_split2/SE 0.1827 ns
+    FAIL  slack        31 of 36 items passed
+            fail setup/func/SS: -0.023162 ns, u_request.prefetch_stored[0]$_SDFF_PN0_/QN to u_line_state.lookup_row[1]$_DFF_P_/D; 22 of 16542 endpoints miss
+            fail hold/func/FF: -0.003381 ns, u_line_state.g_set[14].plru_code[0]$_SDFF_PN0_/QN to u_output.fq_data[87]$_DFF_P_/SI; 11 endpoints miss
+            fail hold/shift/SS: -0.042306 ns, scan_in[3] to u_refill.held_data[250]$_DFF_P_/SI; 3 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1227 shorts: VDD to VSS to _00004_ to _00097_, ...
+
+The shorts are the routing violations left by the single pass. The other two
+failures have causes in the flow, not in the layout's state:
+
+- Most of the pins over the slew limit are the scan enables of clock-gate
+  copies and the nets that buffer scan_en. The functional constraints hold
+  scan_en and scan_in at 0, and repair skips a constant net, so after global
+  routing nothing repaired them.
+- The chain inputs got no hold repair for the same reason: scan_in[3] reaches
+  its first flop 42 ps too early at SS in shift mode.
+
+Both lead to the flow constraints of run r4, which leave the scan ports free.
+Setup at SS fell 16 ps and hold at FF 8.5 ps from global to detailed routing;
+r4 widens the repair margins by as much.
