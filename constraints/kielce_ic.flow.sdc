@@ -5,10 +5,18 @@ source [file join [file dirname [info script]] kielce_ic.func.sdc]
 # The functional mode holds scan_en and scan_in at 0, and placement, tree and routing repair skip a
 # constant net: the scan enable of every flop and clock gate then went unbuffered after global
 # routing (138 pins over the 160 ps limit at SS in the first whole sign-off run), and the chain
-# inputs got no hold repair (scan_in[3] missed hold by 42 ps in shift mode). The flow frees both and
-# gives them the shift mode's minimum delay of 0, so hold repair covers the chain inputs. The
-# maximum of 0 only keeps the enable's buffering short; shift mode times these paths at 10 ns.
+# inputs got no hold repair (scan_in[3] missed hold by 42 ps in shift mode). The flow frees both.
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
-set_input_delay {*}$core_outside -max 0 $scan_ports
-set_input_delay {*}$core_outside -min 0 $scan_ports
+
+# scan_en is constant in both modes that sign-off times (0 in func, 1 in shift), so its paths are
+# cut and only its slew and load are repaired. Timed with an input delay, its hold at the scan
+# enables of every flop took about 3,000 hold buffers, and setup through that tree then missed by
+# 225 ps at global routing.
+set_false_path -from [get_ports scan_en]
+
+# The chain inputs get the shift mode's minimum delay of 0, so hold repair covers them. Their
+# maximum of 0 is met with room at the functional period; shift mode times them at 10 ns.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 0 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs

@@ -130,7 +130,7 @@ hierarchy to time flat and `make signoff` runs the command once.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, reference model, SRAM simulation models |
-| constraints/ | SDC for the `func` and `shift` modes |
+| constraints/ | SDC for the `func` and `shift` modes, and the flow's constraints, which are `func` with the scan ports left free for repair |
 | flow/ | synthesis settings and our OpenROAD stages |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, protocol models |
