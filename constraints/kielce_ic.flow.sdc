@@ -9,11 +9,13 @@ source [file join [file dirname [info script]] kielce_ic.func.sdc]
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
 
-# scan_en is constant in both modes that sign-off times (0 in func, 1 in shift), so its paths are
-# cut and only its slew and load are repaired. Timed with an input delay, its hold at the scan
-# enables of every flop took about 3,000 hold buffers, and setup through that tree then missed by
-# 225 ps at global routing.
-set_false_path -from [get_ports scan_en]
+# scan_en is constant in both modes that sign-off times: 0 in func, 1 in shift, where it changes
+# only between patterns. It gets a minimum delay of one functional period, so that hold repair
+# leaves the enable alone, and a maximum of 0, which its buffering meets with room. Given the
+# shift mode's minimum of 0 in run r4, hold repair delayed the scan enable of every flop (about
+# 3,000 hold buffers), and setup through that tree then missed by 225 ps at global routing.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 1176 [get_ports scan_en]
 
 # The chain inputs get the shift mode's minimum delay of 0, so hold repair covers them. Their
 # maximum of 0 is met with room at the functional period; shift mode times them at 10 ns.
