@@ -31,7 +31,7 @@ check-floorplan: flow-check
 SIGNOFF_FLAGS ?=
 signoff: flow-finish views
 	env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	  TARGETS_SPEF=$(FLOW_DIR)/route.spef bash scripts/signoff.sh
+	  TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh
 
 check-xprop:
 	bash scripts/check_xprop.sh

@@ -72,6 +72,12 @@ GROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) \
 ROUTE_PASSES ?=
 ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PASSES=$(ROUTE_PASSES)
 
+# ECO ON THE ROUTED DATABASE
+# Repair from extracted parasitics, aiming below each limit by these margins (percent of the slew
+# limit, ps of hold), then incremental routing of the changed nets.
+ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
+  ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -150,9 +156,14 @@ $(eval $(call flow_hash,route,$(FLOW_DIR)/groute.odb $(FLOW_SDC) $(FLOW_SCRIPTS)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_openroad,route,$(ROUTE_SETTINGS))
 
+$(FLOW_DIR)/eco.odb: private FLOW_THREADS := 14
+$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	$(call flow_openroad,eco,$(ECO_SETTINGS))
+
 # The GDS is streamed by the platform's merge script, with a layer file whose LEF paths count from
 # the build folder, where the DEF is.
-$(eval $(call flow_hash,finish,$(FLOW_DIR)/route.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(GDS_SETTINGS)))
+$(eval $(call flow_hash,finish,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(GDS_SETTINGS)))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call flow_openroad,finish)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
@@ -174,7 +185,7 @@ flow-check: $(FLOW_DIR)/place.odb $(FLOW_DIR)/floorplan.odb
 	  grep -q '^check_floorplan: all checks passed' $(FLOW_DIR)/logs/check_floorplan.log
 
 .PHONY: flow-check flow-synth flow-floorplan flow-pdn flow-taps flow-global-place flow-scan flow-place flow-force \
-  flow-cts flow-groute flow-route flow-finish
+  flow-cts flow-groute flow-route flow-eco flow-finish
 flow-synth: $(FLOW_DIR)/synth.odb
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
 flow-pdn: $(FLOW_DIR)/pdn.odb
@@ -185,5 +196,6 @@ flow-place: $(FLOW_DIR)/place.odb
 flow-cts: $(FLOW_DIR)/cts.odb
 flow-groute: $(FLOW_DIR)/groute.odb
 flow-route: $(FLOW_DIR)/route.odb
+flow-eco: $(FLOW_DIR)/eco.odb
 flow-finish: $(FLOW_DIR)/final.odb
 flow-force:

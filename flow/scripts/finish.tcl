@@ -1,5 +1,5 @@
 source [file dirname [info script]]/open.tcl
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/eco.odb
 set block [ord::get_db_block]
 
 # SUPPLY AND PLACEMENT
@@ -29,7 +29,7 @@ set corners {slow fast typical}
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-read_spef $::env(FLOW_DIR)/route.spef
+read_spef $::env(FLOW_DIR)/eco.spef
 report_corners finish
 report_clock_tree finish
 report_hold_buffers finish

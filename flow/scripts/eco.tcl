@@ -1,0 +1,106 @@
+source [file dirname [info script]]/open.tcl
+read_db $::env(FLOW_DIR)/route.odb
+set corners {slow fast}
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# EXTRACTED TIMING
+# Repair at global routing works from estimated wires. On long nets the extracted slew came out up
+# to 63% above that estimate (199 ps at SS against 122 ps, run r4), so the last slew, setup and hold
+# misses are repaired here, from the routed database and its extracted parasitics.
+read_spef $::env(FLOW_DIR)/route.spef
+report_corners eco_before
+puts "eco_before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# CELLS BEFORE REPAIR
+# Every placed cell is locked, so that legalization moves only new and resized cells.
+remove_fillers
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# A net that reaches a new, resized or moved cell loses its detailed wires, so that the router
+# connects it again to the cell's pins as they now stand.
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets routed again"
+
+# DETAILED ROUTE
+# On a routed database the router leaves routed nets alone in its first three passes and routes
+# the rest; from the fourth on it repairs as in a whole run.
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [regexp -all -line {^\s*violation type} [read [open $reports/eco_drc.rpt]]]
+puts "eco: $violations routing violations"
+
+# FILL AND SUPPLY
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+write_db $::env(FLOW_DIR)/eco.odb
+
+# TIMING WITH EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/eco.spef
+read_spef $::env(FLOW_DIR)/eco.spef
+report_corners eco
+report_clock_tree eco
+report_hold_buffers eco
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_design_area
