@@ -149,8 +149,8 @@ $(eval $(call flow_hash,groute,$(FLOW_DIR)/cts.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/g
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 	$(call flow_openroad,groute,$(GROUTE_SETTINGS))
 
-# Detailed routing is most of the run time and takes about 25 GB at eight threads. It runs alone,
-# with the machine's cores less one.
+# Detailed routing runs alone, with the machine's cores less one: about 30 minutes and 16 GB for a
+# whole route (run r4).
 $(FLOW_DIR)/route.odb: private FLOW_THREADS := 14
 $(eval $(call flow_hash,route,$(FLOW_DIR)/groute.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ROUTE_SETTINGS)))
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash

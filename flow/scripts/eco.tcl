@@ -42,6 +42,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The padding spaces new cells where there is room, but a resized cell may end beside a locked one
+# (4 such cells in run r5), which is legal. The check after fill then judges abutment by the rows
+# alone.
+set_placement_padding -global -left 0 -right 0
+
 # CHANGED NETS
 # A net that reaches a new, resized or moved cell loses its detailed wires, so that the router
 # connects it again to the cell's pins as they now stand.
