@@ -103,7 +103,7 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - `r2 <r2_channel_density.rst>`_
    * - r3
      - 686fac7, 24 entries
-     - detailed routing, stopped in pass 2
+     - detailed routing, stopped in pass 2; one-pass route through part of sign-off
      - -7.3 (SS, global route)
      - -14.8
      - +4.5 (FF, global route)
@@ -111,3 +111,23 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 20,125 after pass 1
      - not kept
      - `r3 <r3_first_full_pass.rst>`_
+   * - r4
+     - abe3845 (frozen), 24 entries
+     - whole route; sign-off without a record
+     - -0.6 (SS, extracted)
+     - -0.6
+     - +5.8 (FF, extracted)
+     - 0 at global route
+     - 0 after pass 7
+     - 31,945
+     - `r4 <r4_scan_ports_and_ndr.rst>`_
+   * - r5
+     - abe3845 (frozen), 24 entries
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +13.6 (SS, sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0 at global route
+     - 0 after pass 8 and after the ECO
+     - 31,945
+     - `r5 <r5_first_signoff.rst>`_

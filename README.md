@@ -7,21 +7,24 @@ cycle from the branch predictor, miss entries that merge requests and keep up to
 critical-sector bypass to the fetch queue. It is one flat block in ASAP7 at
 850 MHz with 24 SRAM macros and about 41,400 cells.
 
-![kielce_ic after global routing, run r3: data rows of facing SRAM pairs, tag and
-fill-buffer macros in the middle band, cell density in grey, signal pins in
-red](doc/images/kielce_ic_layout.png)
+![kielce_ic from the GDS of run r5: M3 red, M4 green, M5 yellow, M6 purple, M7
+cyan; the SRAMs have no layout of their own and show only as the routing over
+them](doc/images/kielce_ic_layout.png)
 
-The picture is run r3 after global routing, drawn by `scripts/layout_dump.tcl`
-and `scripts/layout_picture.py`.
+The picture is the GDS of run r5, drawn by `scripts/gds_picture.py`
+(`$PYTHON_EXE scripts/gds_picture.py build/flow/final.gds PNG`).
 
 ## Status
 
 The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze. Flow figures come from run r3 (RTL
-686fac7, which differs from the frozen RTL only in how the order queues' slots
-are written) and the other runs in [runs/](runs/README.rst). The design is
-**not signed off**: no routed database and no whole `signoff run` exist yet.
+specification's section RTL freeze. Flow and sign-off figures come from run r5
+([record](runs/r5_first_signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`
+on a clean copy of the repository, brought from commit 878271f through 5ddd22c
+to 2fbdfed as the flow was finished, each stage redone only where its inputs
+changed. Revision A0 is **signed off**: `SIGNOFF PASS kielce_ic: 28 passed`,
+with frozen, antenna, rebuilt, levels and faults not applicable and the record
+written to [runs/signoff.csv](runs/signoff.csv).
 
 Closed:
 - Specification, interface, design review table, verification notes, protocol
@@ -38,52 +41,60 @@ Closed:
   coverage 99.7% of lines and 99.2% of branches, all in CI.
 - Constraints for the `func` and `shift` modes; `signoff run --early` passes on
   the placed database.
-- Synthesis, floorplan, power grid, taps, global placement, scan stitching of 8
-  chains, detailed placement, clock tree, global routing and their repairs as
-  our own stages. Run r3: setup +10.2 ps after placement, +0.6 ps after the
-  tree, -7.3 ps after global routing and repair (SS); hold +4.5 ps at FF; no
-  overflow.
-- On the netlist of run r3, `signoff` passes size, structure, crossings, equiv
-  and gatesim (24 of 24, after the testbench was made to judge reset values
-  only once the reset has reached the logic). On the synthesized netlist of the
-  frozen RTL, the `rtl` check proves all 583 outputs and 2,980 macro inputs
-  equal to the RTL.
+- Every stage from synthesis to the GDS as our own OpenROAD stages: floorplan,
+  power grid to M9, taps, global placement, scan stitching of 8 chains,
+  detailed placement, clock tree, global routing, detailed routing with fill
+  and extraction, an ECO on the routed database, and finishing. Run r5: no
+  overflow, detailed routing converged to 0 violations in eight passes (35
+  minutes on fourteen threads), and the ECO repaired the 91 slew violations
+  left after extraction (139 buffers, 20 resized cells, 310 nets routed again).
+- Hand-off views from the final database (`make views`): GDS, LEF, Liberty at
+  SS, TT and FF, each written with one corner loaded, netlists, SPEF, SDC by
+  mode, pin order and SRAM power figures.
+- Whole `signoff run` in both modes at the slow and fast corners, with the four
+  own scripts, on run r5: SIGNOFF PASS, every check passed or not applicable.
+  The command's own notes on what it left out (DRC on 124 of 620 windows, the
+  SRAMs as black boxes, 584 of 22,754 rtl compare points by random simulation)
+  are in the run's record.
 - Own checks: scan shift through all 8 chains, four-state reset check, SLVT
   share, hold-buffer share, clock-gated share, port-register skew and insertion
   delay, floorplan and scan targets, each seen to fail on a bad input.
   `make signoff` runs them with the sign-off command.
 
 Open:
-- Detailed routing does not finish in reasonable time. Its first pass takes
-  about an hour on fourteen threads and leaves about 20,000 violations, mostly
-  end-of-line and spacing on M2 and M3, with or without the lower channel
-  density of runs r2 and r3. Without a routed database there is no GDS, no
-  hand-off views from it and no whole `signoff run`.
-- The flow has not yet been run on the frozen RTL past synthesis and
-  floorplan. Its netlist passed the `rtl` check only at synthesis.
+- The flow constraints still give scan_en a maximum input delay of 0. Repair
+  at placement buffers its 6,700 loads as a chain whose far end is 1.8 ns from
+  the port, so the flow's own setup reports show -719.8 ps after placement and
+  -220.6 ps after global routing on paths that sign-off never times (scan_en is
+  constant in both modes). Cutting those setup paths in the flow is the next
+  change.
+- Hold buffers take 6.84% of the cell area (under the 10% target): the scan
+  inputs' hold checks now count in the flow, with a margin of 20 ps.
+- Setup margin is thin: +13.6 ps at SS in sign-off, +6.9 ps in the flow's own report after the ECO.
 - The locked planned size (94,000 cells) is twice the requirements' 47,000; it
   stands in [signoff/pending](signoff/pending).
-- CI takes about 23 to 29 minutes, above the 20-minute aim.
+- CI takes about 21 minutes, just above the 20-minute aim.
 
 ## Targets against results
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +10.2 ps after placement (ideal clocks), +0.6 ps after the tree, -7.3 ps after global routing and repair (estimates, not extracted) | run r3 |
-| Hold | 5 ps uncertainty at SS and FF | +12.8 ps at SS, +4.5 ps at FF after global routing and repair | run r3 |
-| Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | in the SDC; `signoff --early` sdc check passes | CI, commit a330f77 |
-| Max transition | 160 ps data, 100 ps clock | 28 slew violations after the tree; clock-pin slew up to 39.9 ps at SS (60 ps at TT allowed) | run r3 |
-| Clock at port registers | within 30 ps of the mean, insertion delay at most 500 ps | 28.7 ps, 478.5 ps at SS (placement estimate) | run r3 |
-| SLVT share | at most 35% of cells | 10.7% after placement | run r3 |
-| Hold buffers | under 10% of cell area | 3.79% after global routing | run r3 |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +13.6 ps at SS, +230.5 ps at FF (sign-off, extracted) | run r5 |
+| Hold | 5 ps uncertainty at SS and FF | +28.1 ps at SS, +15.3 ps at TT, +9.1 ps at FF in both modes (sign-off) | run r5 |
+| Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sign-off sdc, constrained and slack checks pass | run r5 |
+| Max transition | 160 ps data, 100 ps clock | electrical check passes at SS, TT, FF in both modes (91 slew violations before the ECO, 0 after); clock slew 40.7 ps | run r5 |
+| Clock at port registers | within 30 ps of the mean, insertion delay at most 500 ps | 27.3 ps at SS, 16.4 ps at FF; mean insertion 424.4 ps at SS (extracted) | run r5 |
+| SLVT share | at most 35% of cells | 8.15% | run r5 |
+| Hold buffers | under 10% of cell area | 6.84% | run r5 |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | floorplan of abe3845 |
-| Routing layers | signals on M1 to M7 | M2 to M7 set; no overflow at global routing; detailed routing not finished | run r3 |
-| Static IR drop | within 3% per rail | not analysed on a routed database | |
-| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, lockup latch before the ring flops | run r3 |
-| Clock gating | throughout | 345 clock gates over 6,383 flops at synthesis | run r3 |
+| Routing layers | signals on M1 to M7 | M2 to M7; no overflow; 0 router and 0 DRC violations | run r5 |
+| Static IR drop | within 3% per rail | 2.12% (14.8 mV) worst rail, static | run r5 |
+| Power | workload at TT | 134.4 mW, 123.2 mW of it in the SRAMs | run r5 |
+| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, lockup latch before the ring flops; shift simulated through every chain | run r5 |
+| Clock gating | throughout | 91.8% of 6,383 flops behind 565 clock gates (345 at synthesis) | run r5 |
 | Throughput | one block per cycle on hits, 16 fills outstanding | 1000 blocks per kcycle with 24 fills outstanding | testbench workload |
 | Latency | grant sector and redirected hit within 5 cycles | asserted in every testbench run; all pass | testbench |
-| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at MISS_ENTRIES 24 | synthesis of abe3845 |
+| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at MISS_ENTRIES 24 at synthesis; 60,356 placed cells in sign-off's count after the tree, repair and hold buffers | synthesis of abe3845, run r5 |
 
 ## Building and testing
 
@@ -104,7 +115,7 @@ the four-state check. Other targets:
 | Target | What it does |
 |---|---|
 | `make flow-place` | synthesis, floorplan, power grid, taps, global placement, scan, detailed placement under build/flow |
-| `make flow-cts`, `flow-groute`, `flow-route`, `flow-finish` | clock tree and repair, global routing and repair, detailed routing with fill and extraction, the final database and GDS |
+| `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-finish` | clock tree and repair, global routing and repair, detailed routing with fill and extraction, the ECO on the routed database (repair from extracted parasitics, incremental routing), the final database and GDS |
 | `make signoff` | every stage to the GDS, the hand-off views, the own scripts below and `signoff run signoff/kielce_ic.toml` in both modes at both corners (hours; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make function` | the testbench, coverage and mutants through `signoff` |
 | `make early` | `signoff run --early` on the placed database |
@@ -118,8 +129,8 @@ the four-state check. Other targets:
 
 Each flow stage saves its database under build/flow and is redone only when the
 content of its inputs or settings changes. The thread counts are pinned in
-flow/flow.mk: eight for every stage, fourteen for detailed routing, which runs
-alone. `ROUTE_PASSES=N` stops detailed routing after N passes.
+flow/flow.mk: eight for every stage, fourteen for detailed routing and the
+ECO, which run alone. `ROUTE_PASSES=N` stops detailed routing after N passes.
 
 The design is one flat level with no hardened partition, so there is no
 hierarchy to time flat and `make signoff` runs the command once.
