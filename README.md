@@ -56,6 +56,7 @@ Closed:
   The command's own notes on what it left out (DRC on 124 of 620 windows, the
   SRAMs as black boxes, 584 of 22,754 rtl compare points by random simulation)
   are in the run's record.
+- CI (`make ci`) passes on a clean clone of commit 2a6c3fb in 17 minutes.
 - Own checks: scan shift through all 8 chains, four-state reset check, SLVT
   share, hold-buffer share, clock-gated share, port-register skew and insertion
   delay, floorplan and scan targets, each seen to fail on a bad input.
@@ -73,7 +74,6 @@ Open:
 - Setup margin is thin: +13.6 ps at SS in sign-off, +6.9 ps in the flow's own report after the ECO.
 - The locked planned size (94,000 cells) is twice the requirements' 47,000; it
   stands in [signoff/pending](signoff/pending).
-- CI takes about 21 minutes, just above the 20-minute aim.
 
 ## Targets against results
 
