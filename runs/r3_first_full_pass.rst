@@ -160,8 +160,7 @@ extraction::
     route: 138 slew and 0 capacitance violations
 
 The four own checks passed. The sign-off command was stopped during its DRC
-check, when the session that ran it ended, so this run has no verdict. The
-checks that had ended by then::
+check, so this run has no verdict. The checks that had ended by then::
 
     PASS  lock, placement, size, structure, design, grid, equiv, parasitics,
           corners, bench, crossings, coverage
