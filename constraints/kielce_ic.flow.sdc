@@ -9,13 +9,16 @@ source [file join [file dirname [info script]] kielce_ic.func.sdc]
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
 
-# scan_en is constant in both modes that sign-off times: 0 in func, 1 in shift, where it changes
-# only between patterns. It gets a minimum delay of one functional period, so that hold repair
-# leaves the enable alone, and a maximum of 0, which its buffering meets with room. Given the
-# shift mode's minimum of 0 in run r4, hold repair delayed the scan enable of every flop (about
-# 3,000 hold buffers), and setup through that tree then missed by 225 ps at global routing.
+# scan_en is constant in both modes that sign-off times: 0 in func, 1 in shift. It changes only
+# between patterns, with the shift clock, so its paths are held to a settle budget of their own
+# rather than to the functional period. Every scan flop and clock gate must see the change within
+# 2 ns at SS, counted from the port with clock latency left out, and the tester waits that long
+# before the next clock edge. The minimum delay of one functional period keeps hold repair off the
+# enable: given the shift mode's minimum of 0 in run r4, hold repair delayed the enable of every flop
+# (about 3,000 hold buffers).
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 1176 [get_ports scan_en]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
 
 # The chain inputs get the shift mode's minimum delay of 0, so hold repair covers them. Their
 # maximum of 0 is met with room at the functional period; shift mode times them at 10 ns.

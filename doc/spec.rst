@@ -771,6 +771,33 @@ flops before the swap. The kit's default don't-use list names ``SDF*`` and
 - The SRAMs are outside the chains.
 - ``scan_in`` and ``scan_out`` are on the east edge with a 4 ns budget in shift.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the SE pin of every scan flop and clock gate, 6,728 pins
+in all. It is constant in both timed modes and changes only between patterns,
+with the shift clock. Its settle budget is 2 ns at SS: every SE pin must see a
+change at the port within 2 ns, clock latency left out. The tester waits that
+long after it changes ``scan_en`` before the next clock edge, which is a fifth
+of the 10 ns shift period.
+
+The scan stage builds the distribution as a buffered tree. The pins are
+halved by position, across the longer side of their bounding box, until each
+part holds at most 32 of them, and every third level of halving gets a buffer
+near the middle of its pins. A leaf buffer (``BUFx4f``) therefore drives up to
+32 pins, a middle buffer (``BUFx8``) eight leaves and a top buffer
+(``BUFx12f``) eight middle buffers. The port drives the four top buffers
+through its input buffer, and placement repair buffers those long wires. The
+synthesis buffers in front of the clock gates are removed first, so that every
+pin hangs on the one tree.
+
+The flow times ``scan_en`` against the budget with a maximum delay of 2 ns from
+the port (``set_max_delay -ignore_clock_latency``), and with a minimum input
+delay of one functional period, so that hold repair leaves the tree alone.
+Sign-off holds ``scan_en`` by case analysis in both modes and does not time
+it. Without the tree, repair strung the pins on one chain of buffers whose far
+end settled 1.8 ns after the port (run r5).
+
 Floorplan
 ---------
 
@@ -784,6 +811,18 @@ Macro                  Count  Size (um)      Each (um2)  Total (um2)
 ``fakeram7_256x34``    4      8.93 x 42.00   375.1       1,500.2
 ``fakeregfile_64x64``  4      8.36 x 28.00   234.1       936.3
 =====================  =====  =============  ==========  ===========
+
+Size
+~~~~
+
+The requirements ask for about 47,000 cells, with ``MISS_ENTRIES`` from 12 to
+24. The frozen RTL synthesizes to 41,449 cells at 24 entries, and the placed
+design of run r5 holds 60,356 cells in sign-off's count, once the clock tree,
+repair and hold buffers are in. The sign-off limits keep the planned size as a
+ceiling of 94,000 cells, set on purpose at twice the first estimate, and the
+size check passes up to 1.5 times that figure. The check therefore bounds a
+runaway netlist only. The count that the requirements intend is held here and
+in the synthesis report, not by that limit.
 
 Outline
 ~~~~~~~

@@ -42,7 +42,10 @@ CELL_PAD = 1
 GLOBAL_PLACE_SETTINGS = PLACE_DENSITY=0.45 CELL_PAD=$(CELL_PAD) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS)
 
 # SCAN
-SCAN_SETTINGS = SCAN_CHAINS=8
+# The scan-enable tree ends in leaves of at most 32 loads, each buffer driving one leaf or up to eight
+# buffers. SCAN_ENABLE_BUFFERS gives the buffer of each level from the root down.
+SCAN_SETTINGS = SCAN_CHAINS=8 SCAN_ENABLE_LEAF=32 \
+  SCAN_ENABLE_BUFFERS="BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
 
 # REPAIR AND DETAILED PLACEMENT
 PLACE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) TAP_REACH=$(TAP_REACH) CELL_PAD=$(CELL_PAD)
@@ -152,12 +155,12 @@ $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 # Detailed routing runs alone, with the machine's cores less one: about 30 minutes and 16 GB for a
 # whole route (run r4).
 $(FLOW_DIR)/route.odb: private FLOW_THREADS := 14
-$(eval $(call flow_hash,route,$(FLOW_DIR)/groute.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call flow_hash,route,$(FLOW_DIR)/groute.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ROUTE_SETTINGS)))
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_openroad,route,$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/eco.odb: private FLOW_THREADS := 14
-$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
+$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call flow_openroad,eco,$(ECO_SETTINGS))
 

@@ -105,3 +105,11 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_hit_blocks_per_kcycle"
 min = 1000
+
+# OUTLINE
+# The die that 52% initial utilization and a 1.6:1 core give at RTL freeze:
+# 195.372 x 309.960 um (core 191.052 x 305.640 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 60560

@@ -305,6 +305,7 @@ estimate_parasitics -placement
 set reports $::env(FLOW_DIR)/reports
 check_constraints $reports/cts_check_setup.txt
 report_corners cts
+report_scan_enable cts
 report_clock_tree cts
 report_hold_buffers cts
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \

@@ -81,31 +81,5 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [regexp -all -line {^\s*violation type} [read [open $reports/eco_drc.rpt]]]
 puts "eco: $violations routing violations"
 
-# FILL AND SUPPLY
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supply_pins
-write_db $::env(FLOW_DIR)/eco.odb
-
-# TIMING WITH EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/eco.spef
-read_spef $::env(FLOW_DIR)/eco.spef
-report_corners eco
-report_clock_tree eco
-report_hold_buffers eco
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/eco_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/eco_hold_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_design_area
+set stage eco
+source [file dirname [info script]]/fill_extract.tcl

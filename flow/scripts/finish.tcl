@@ -31,5 +31,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 read_spef $::env(FLOW_DIR)/eco.spef
 report_corners finish
+report_scan_enable finish
 report_clock_tree finish
 report_hold_buffers finish

@@ -31,6 +31,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners route_repair
+report_scan_enable route_repair
 report_hold_buffers route_repair
 
 # ANTENNAS

@@ -59,3 +59,16 @@ proc check_supply_pins {} {
     stage_error "$unconnected supply pins are not connected"
   }
 }
+
+# SCAN ENABLE SETTLING
+# The flow constraints hold scan_en to its settle budget. The last scan flop or clock gate to see a
+# change gives the settle time.
+proc report_scan_enable {stage} {
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max -sort_by_slack] 0]
+  if {$path eq ""} {
+    stage_error "no timed path from scan_en"
+  }
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  puts [format "%s: scan_en settles in %.1f ps at %s, slack %.1f ps against its budget" $stage $arrival \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Ports are buffered only now, after stitching has moved the scan outputs off their ties. The flow
-# constraints leave scan_en and scan_in free, so the scan enable of every flop and clock gate and the
-# chain inputs are buffered too. The slew margin leaves room for the moves of legalization.
+# constraints leave scan_en and scan_in free, so the long wires of the scan-enable tree and the chain
+# inputs are repaired too. The slew margin leaves room for the moves of legalization.
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -83,6 +83,7 @@ report_tns
 report_wns
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps at SS with ideal clocks" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_scan_enable place
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $reports/place_paths.txt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/place_endpoints.txt

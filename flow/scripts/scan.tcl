@@ -256,6 +256,104 @@ for {set i 0} {$i < $chains} {incr i} {
 close $report
 puts "scan: [llength $ring_flops] ring-clock flops end chain $ring_chain behind scan_lockup"
 
+# SCAN ENABLE TREE
+# Repair strung the enable's 6,700 loads on one chain of buffers, whose far end was 1.8 ns from the
+# port (run r5). The loads are instead halved by position until each part holds at most
+# SCAN_ENABLE_LEAF of them, and every third level of halving gets a buffer, so that a buffer drives
+# one part or up to eight buffers. The synthesis buffers in front of the clock gates are taken out
+# first, so that every load hangs on the one tree.
+set enable_loads {}
+set enable_buffers {}
+set pending [list $scan_enable]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      set box [$inst getBBox]
+      lappend enable_loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+}
+foreach inst $enable_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set enable_depth [expr {int(ceil(log(double([llength $enable_loads]) / $::env(SCAN_ENABLE_LEAF)) / log(2)))}]
+set enable_masters [lreverse $::env(SCAN_ENABLE_BUFFERS)]
+set enable_count 0
+
+proc enable_buffer {points sinks level} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  set nearest [lindex $points 0]
+  set best ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $point
+    }
+  }
+  set masters $::enable_masters
+  set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
+  set name scan_enable_tree_$::enable_count
+  incr ::enable_count
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $buffer setLocation {*}[[[lindex $nearest 2] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block $name]
+  [$buffer findITerm Y] connect $output
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  return [$buffer findITerm A]
+}
+
+proc enable_subtree {points depth} {
+  set level [expr {($::enable_depth - $depth) / 3}]
+  if {$depth == $::enable_depth} {
+    set sinks {}
+    foreach point $points {
+      lappend sinks [lindex $point 2]
+    }
+    return [list [enable_buffer $points $sinks 0]]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set sinks [concat [enable_subtree [lrange $points 0 [expr {$half - 1}]] [expr {$depth + 1}]] \
+    [enable_subtree [lrange $points $half end] [expr {$depth + 1}]]]
+  if {$depth > 0 && ($::enable_depth - $depth) % 3 == 0} {
+    return [list [enable_buffer $points $sinks $level]]
+  }
+  return $sinks
+}
+
+foreach sink [enable_subtree $enable_loads 0] {
+  $sink connect $scan_enable
+}
+puts "scan: scan_en drives [llength $enable_loads] pins through $enable_count buffers in [expr {$enable_depth / 3 + 1}] levels, [llength $enable_buffers] synthesis buffers removed"
+
 global_connect
 check_supply_pins
 
