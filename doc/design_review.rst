@@ -10,7 +10,7 @@ of commit e0029d4, so a row marked covered names a test that passes there. A row
 that is not covered says what is missing.
 
 DR-1 to DR-15 come from the first review and SR-1 to SR-6 from the second.
-LF-1 to LF-4 were found later, while the RTL, the testbench and the sign-off
+LF-1 to LF-5 were found later, while the RTL, the testbench and the sign-off
 configuration were written, and MF-1 and MF-2 by the protocol models.
 
 .. list-table::
@@ -243,6 +243,19 @@ configuration were written, and MF-1 and MF-2 by the protocol models.
        specification's section Size states the difference and the counts.
      - Closed. The intended count is held by the specification and the
        synthesis report, not by the locked limit.
+   * - LF-5
+     - The demand order queue has ``MISS_ENTRIES`` slots, but at most
+       ``MISS_ENTRIES`` - 1 entries wait unissued, because the A register
+       holds a live entry once a request has issued. Slot 23 is never valid
+       at ``MISS_ENTRIES`` 24, so its valid bit, its 5-bit index and their
+       compare and shift logic serve no function.
+     - minor
+     - No design change while the RTL is frozen. The slot is listed as a
+       weakness in the verification notes and goes only with an RTL change
+       that a report or a failing test calls for.
+     - Not covered by a test, since no sequence reaches the slot. Control
+       mutant 101, which inverts the slot's compare, survives for that
+       reason.
    * - MF-1
      - Found by the pipeline model. A waited refill re-reads its half when its
        bank write loses the banks to the first lookup after a redirect. With

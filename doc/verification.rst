@@ -145,6 +145,12 @@ Both rest on the arguments below and on the bench runs, not on a proof.
   unissued. Slot 23 of the demand queue is therefore never used at
   MISS_ENTRIES 24.
 
+The unused slot is a weakness of the design. Its six flops and their compare
+and shift logic serve no function, since the queue is sized at
+``MISS_ENTRIES`` where ``MISS_ENTRIES`` - 1 would do. The RTL is frozen, so the
+slot stays until a report or a failing test calls for an RTL change. It is
+listed in the design review table as LF-5.
+
 The mutant that drops the core reset from the clock-gate enable of the demand
 order queue survived until ``core_reset_queued_requests`` was added to the
 core-reset run. Without the gated clock the queue keeps its slots through a
