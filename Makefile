@@ -10,7 +10,7 @@ include model/model.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: all ci function early check-floorplan check-xprop signoff
+.PHONY: all ci function early check-floorplan check-xprop signoff pictures
 
 all: flow-place
 
@@ -35,6 +35,20 @@ signoff: flow-finish views
 
 check-xprop:
 	bash scripts/check_xprop.sh
+
+# PICTURES
+# Layout and cell density of the finished database, for the README and the run records. The DEF is
+# written with final.odb, and the scripts read the cell sizes from the platform's LEF files.
+PICTURES_DEF ?= $(FLOW_DIR)/final.def
+PICTURES_GDS ?= $(FLOW_DIR)/final.gds
+PICTURES_DIR ?= doc/images
+PICTURES_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURES_ENV = PLATFORM_DIR=$(FLOW_PLATFORM)
+
+pictures:
+	env $(PICTURES_ENV) $(PICTURES_PYTHON) scripts/layout_picture.py $(PICTURES_DEF) $(PICTURES_GDS) \
+	  $(PICTURES_DIR)/kielce_ic_layout.png
+	env $(PICTURES_ENV) $(PICTURES_PYTHON) scripts/density_picture.py $(PICTURES_DEF) $(PICTURES_DIR)/kielce_ic_density.png
 
 ci:
 	bash scripts/ci.sh

@@ -7,12 +7,14 @@ cycle from the branch predictor, miss entries that merge requests and keep up to
 critical-sector bypass to the fetch queue. It is one flat block in ASAP7 at
 850 MHz with 24 SRAM macros and about 41,400 cells.
 
-![kielce_ic from the GDS of run r5: M3 red, M4 green, M5 yellow, M6 purple, M7
-cyan; the SRAMs have no layout of their own and show only as the routing over
-them](doc/images/kielce_ic_layout.png)
+![Layout of kielce_ic from run r5](doc/images/kielce_ic_layout.png)
 
-The picture is the GDS of run r5, drawn by `scripts/gds_picture.py`
-(`$PYTHON_EXE scripts/gds_picture.py build/flow/final.gds PNG`).
+The picture shows run r5's final DEF and GDS, drawn by `make pictures`
+(`scripts/layout_picture.py`). Data macros are amber, tag macros green and
+fill-buffer macros blue, each labelled with its wrapper instance. Standard
+cells are grey on the pale rows, the white margins round the macros are their
+keep-outs, and signal wires on M4 to M7 are light blue. North is at the top of
+the 195.4 by 310.0 um die.
 
 ## Status
 
