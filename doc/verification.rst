@@ -196,11 +196,21 @@ flow.
      - Printed on the bad input
    * - ``make check-xprop``
      - Four-state Icarus run from reset. No control output may be unknown
-       after reset, and readies and valids must be low in reset.
-     - ``make check-xprop-fault``: copy of the RTL in which ``l2_a_valid``
-       takes an unknown value in reset
-     - ``RESET l2_a_valid = x in reset, expected 0`` and
-       ``l2_a_valid unknown in 8 checks, core cycles 0 to 2 after release``
+       after reset, and readies and valids must be low in reset. Every
+       register of the RTL (the target of a nonblocking assignment in an
+       ``always_ff`` block, 982 in the dump) must be known at the core
+       release unless listed as left without reset on purpose, and every
+       core register so checked (776) must hold its release value after a
+       core reset of one cycle in mid-traffic.
+     - ``make check-xprop-fault``: two copies of the RTL. In the first
+       ``l2_a_valid`` takes an unknown value in reset; in the second the
+       reset branch of ``l2_a_valid`` is deleted, so that the register only
+       loses its reset.
+     - First copy: ``l2_a_valid unknown in 8 checks`` and ``REGISTER
+       u_miss_unit.l2_a_valid = x at the core release``. Second copy:
+       ``RESET l2_a_valid = 1 in reset, expected 0`` and ``REGISTER
+       u_miss_unit.l2_a_valid = 1 after the core reset of one cycle, 0 at the
+       core release``
    * - ``make check-scan-shift``
      - Traces all 8 chains of a netlist or database, then shifts patterns
        through each chain in Verilator and compares ``scan_out``.
@@ -227,17 +237,30 @@ flow.
        that register
 
 On the good inputs all four pass: the four-state run sees no unknown output
-in 200 core cycles after release, the shift checks 31,920 bits through chains
+in 312 core cycles after release and no checked register off its reset value, the shift checks 31,920 bits through chains
 of 798 flops (797 on chain 7), the floorplan check passes all its items, and
 the targets check passes its six targets on the clock-tree database of run c1.
 Each check also fails when its input or a tool is missing, with a message
 that names the missing file or tool and a nonzero exit.
 
-Note that a register that only loses its reset is not seen by the four-state
-run when its functional input is known in reset. While the synchronized reset
-is still unknown, Icarus takes the else branch of ``if (!rst_n)`` and loads a
-known value. The fault target therefore gives ``l2_a_valid`` an unknown value
-in reset, which is what a flop without reset shows.
+A register that only loses its reset is not seen at the core release when
+its functional input is known in reset: while the synchronized reset is still
+unknown, Icarus takes the else branch of ``if (!rst_n)`` and loads a known
+value. The bench therefore pulses the core reset for one rising edge in
+mid-traffic (hits streaming to the fetch queue, a refill waiting for bank
+cycles, beats of a second refill just arrived, two prefetches behind a held A
+request, core inputs unknown at the next edge). A register with a reset takes
+its reset value at that edge; one without loads its next state, and the
+script compares each register's value after that edge with its value at the
+release. The lists of registers left without reset (194 in the dump, data,
+indices and flags read only under a reset valid bit, and synchronizer stages)
+and of registers in the ring reset domain are in ``tests/cases/xprop``; an
+entry that matches no register fails the check.
+
+Weakness: a register whose next state at that one edge happens to equal its
+reset value is still not seen, and a register wrongly put on the list of
+registers without reset is not checked for its reset at all. The lists were
+compared with the RTL's reset branches by name only.
 
 Not covered
 -----------

@@ -56,23 +56,40 @@ check-targets-fault:
 	  echo "TARGETS FAULT CHECK PASS: clk_port_skew fails on $$register"
 
 # FOUR-STATE CHECK ON A BAD INPUT
-# A copy of the RTL in which the L2 A output register takes an unknown value in reset. The check
-# must then fail and name l2_a_valid.
+# Two copies of the RTL. In the first the L2 A output register takes an unknown value in reset, and
+# the check must name l2_a_valid as unknown at the pins and as a register at the core release. In
+# the second the same register has no reset at all, which the check must see in the core reset of
+# one cycle, both at the pin and as a register that left its reset value.
 XPROP_FAULT_DIR = $(CHECKS_DIR)/xprop_fault
+XPROP_FAULT_LINES = '^(RESET|REGISTER|TRAFFIC|unknown control|[a-z0-9_]+ unknown in|registers:|XPROP)'
 
 check-xprop-fault:
 	@mkdir -p $(XPROP_FAULT_DIR)
-	@bash $(CHECKS_ROOT)/tests/cases/xprop/l2_a_valid_reset_unknown.sh $(CHECKS_ROOT)/rtl $(XPROP_FAULT_DIR)/rtl \
+	@bash $(CHECKS_ROOT)/tests/cases/xprop/l2_a_valid_reset_unknown.sh $(CHECKS_ROOT)/rtl $(XPROP_FAULT_DIR)/reset_unknown/rtl \
 	  || { echo "XPROP FAULT CHECK FAIL: bad input not generated"; exit 1; }
-	@status=0; env XPROP_BUILD=$(XPROP_FAULT_DIR)/build bash $(CHECKS_ROOT)/scripts/check_xprop.sh $(XPROP_FAULT_DIR)/rtl \
-	  >$(XPROP_FAULT_DIR)/check_xprop.log 2>&1 || status=$$?; \
-	  grep -E '^(RESET|unknown control|[a-z0-9_]+ unknown in|XPROP)' $(XPROP_FAULT_DIR)/check_xprop.log || true; \
+	@status=0; env XPROP_BUILD=$(XPROP_FAULT_DIR)/reset_unknown/build bash $(CHECKS_ROOT)/scripts/check_xprop.sh \
+	  $(XPROP_FAULT_DIR)/reset_unknown/rtl >$(XPROP_FAULT_DIR)/reset_unknown.log 2>&1 || status=$$?; \
+	  grep -E $(XPROP_FAULT_LINES) $(XPROP_FAULT_DIR)/reset_unknown.log || true; \
 	  [ $$status -eq 1 ] || { echo "XPROP FAULT CHECK FAIL: exit status $$status, expected 1"; exit 1; }; \
-	  grep -q '^XPROP CHECK FAIL: unknown values' $(XPROP_FAULT_DIR)/check_xprop.log \
+	  grep -q '^XPROP CHECK FAIL: unknown values' $(XPROP_FAULT_DIR)/reset_unknown.log \
 	    || { echo "XPROP FAULT CHECK FAIL: the check failed for another reason"; exit 1; }; \
-	  grep -q '^l2_a_valid unknown in [1-9]' $(XPROP_FAULT_DIR)/check_xprop.log \
+	  grep -q '^l2_a_valid unknown in [1-9]' $(XPROP_FAULT_DIR)/reset_unknown.log \
 	    || { echo "XPROP FAULT CHECK FAIL: l2_a_valid is not named as unknown"; exit 1; }; \
-	  echo "XPROP FAULT CHECK PASS: l2_a_valid unknown after reset"
+	  grep -q '^REGISTER u_miss_unit.l2_a_valid = x at the core release' $(XPROP_FAULT_DIR)/reset_unknown.log \
+	    || { echo "XPROP FAULT CHECK FAIL: the register l2_a_valid is not named as unknown at the core release"; exit 1; }
+	@bash $(CHECKS_ROOT)/tests/cases/xprop/l2_a_valid_reset_removed.sh $(CHECKS_ROOT)/rtl $(XPROP_FAULT_DIR)/reset_removed/rtl \
+	  || { echo "XPROP FAULT CHECK FAIL: bad input not generated"; exit 1; }
+	@status=0; env XPROP_BUILD=$(XPROP_FAULT_DIR)/reset_removed/build bash $(CHECKS_ROOT)/scripts/check_xprop.sh \
+	  $(XPROP_FAULT_DIR)/reset_removed/rtl >$(XPROP_FAULT_DIR)/reset_removed.log 2>&1 || status=$$?; \
+	  grep -E $(XPROP_FAULT_LINES) $(XPROP_FAULT_DIR)/reset_removed.log || true; \
+	  [ $$status -eq 1 ] || { echo "XPROP FAULT CHECK FAIL: exit status $$status, expected 1"; exit 1; }; \
+	  grep -q '^XPROP CHECK FAIL: unknown values or traffic errors, and registers without their reset' \
+	    $(XPROP_FAULT_DIR)/reset_removed.log || { echo "XPROP FAULT CHECK FAIL: the check failed for another reason"; exit 1; }; \
+	  grep -q '^RESET l2_a_valid = 1 in reset, expected 0' $(XPROP_FAULT_DIR)/reset_removed.log \
+	    || { echo "XPROP FAULT CHECK FAIL: l2_a_valid is not named high in the core reset of one cycle"; exit 1; }; \
+	  grep -q '^REGISTER u_miss_unit.l2_a_valid = 1 after the core reset of one cycle' $(XPROP_FAULT_DIR)/reset_removed.log \
+	    || { echo "XPROP FAULT CHECK FAIL: the register l2_a_valid is not named after the core reset of one cycle"; exit 1; }
+	@echo "XPROP FAULT CHECK PASS: l2_a_valid unknown after reset, and without its reset high in a reset of one cycle"
 
 # SCAN SHIFT CHECK ON A BAD INPUT
 # Two copies of the placed database, each with one flop pin tied low. SI low on chain 3 breaks the
@@ -143,3 +160,4 @@ check-floorplan-fault:
 	  echo "FLOORPLAN FAULT CHECK PASS: $(FLOORPLAN_FAULT_MACRO) fails on its orientation"
 
 .PHONY: check-scan-shift check-targets check-targets-fault check-xprop-fault check-scan-shift-fault check-floorplan-fault
+

@@ -53,5 +53,10 @@ fi
 make check-xprop >build/ci/check_xprop.log 2>&1
 record check_xprop $?
 
+make check-xprop-fault >build/ci/check_xprop_fault.log 2>&1
+status=$?
+grep -E '^XPROP FAULT CHECK' build/ci/check_xprop_fault.log || true
+record check_xprop_fault $status
+
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -126,6 +126,26 @@ module kielce_ic_xprop_tb;
     scan_in       = 'x;
   endtask
 
+  task automatic drive_core_unknown();
+    bp_req_valid  = 'x;
+    bp_req_set    = 'x;
+    bp_req_tag    = 'x;
+    bp_req_sector = 'x;
+    bp_redirect   = 'x;
+    bp_flush      = 'x;
+    bp_inval      = 'x;
+    pf_req_valid  = 'x;
+    pf_req_set    = 'x;
+    pf_req_tag    = 'x;
+    fq_credit     = 'x;
+    l2_a_ready    = 'x;
+    l2_d_valid    = 'x;
+    l2_d_data     = 'x;
+    l2_d_ecc      = 'x;
+    l2_d_source   = 'x;
+    l2_d_corrupt  = 'x;
+  endtask
+
   // The L2 side is always ready for a request, so l2_a_ready idles high.
   task automatic drive_idle();
     bp_req_valid  = 1'b0;
@@ -297,28 +317,36 @@ module kielce_ic_xprop_tb;
     end
   endfunction
 
+  function automatic void check_outputs_in_reset(bit ring_too);
+    check_reset_value("bp_req_ready", bp_req_ready, 1'b0);
+    check_reset_value("pf_req_ready", pf_req_ready, 1'b0);
+    check_reset_value("bp_inval_busy", bp_inval_busy, 1'b1);
+    check_reset_value("fq_valid", fq_valid, 1'b0);
+    check_reset_value("l2_a_valid", l2_a_valid, 1'b0);
+    check_reset_value("l2_d_ready", l2_d_ready, 1'b0);
+    if (ring_too) begin
+      check_reset_value("ring_out_frame", ring_out_frame, 1'b0);
+    end
+    if ((^{fq_sector_valid, fq_last, fq_corrupt, scan_out, ring_out_data}) === 1'bx) begin
+      reset_value_errors = reset_value_errors + 1;
+      if (reset_value_errors <= 5) begin
+        report($sformatf("RESET unknown output in reset: fq_sector_valid %b fq_last %b fq_corrupt %b scan_out %b ring_out_data %b at %0.3f ns",
+          fq_sector_valid, fq_last, fq_corrupt, scan_out, ring_out_data, $realtime));
+      end
+    end
+  endfunction
+
   always @(negedge clk) begin
     if (in_reset_check) begin
-      check_reset_value("bp_req_ready", bp_req_ready, 1'b0);
-      check_reset_value("pf_req_ready", pf_req_ready, 1'b0);
-      check_reset_value("bp_inval_busy", bp_inval_busy, 1'b1);
-      check_reset_value("fq_valid", fq_valid, 1'b0);
-      check_reset_value("l2_a_valid", l2_a_valid, 1'b0);
-      check_reset_value("l2_d_ready", l2_d_ready, 1'b0);
-      check_reset_value("ring_out_frame", ring_out_frame, 1'b0);
-      if ((^{fq_sector_valid, fq_last, fq_corrupt, scan_out, ring_out_data}) === 1'bx) begin
-        reset_value_errors = reset_value_errors + 1;
-        if (reset_value_errors <= 5) begin
-          report($sformatf("RESET unknown output in reset: fq_sector_valid %b fq_last %b fq_corrupt %b scan_out %b ring_out_data %b at %0.3f ns",
-            fq_sector_valid, fq_last, fq_corrupt, scan_out, ring_out_data, $realtime));
-        end
-      end
+      check_outputs_in_reset(1);
     end
   end
 
   // LINE DATA AND SEC-DED CHECK BITS
   localparam logic [7:0]  LINE_SET = 8'h5a;
   localparam logic [32:0] LINE_TAG = 33'h1_2345_6789;
+  localparam logic [7:0]  OTHER_SET = 8'h21;
+  localparam logic [32:0] OTHER_TAG = 33'h0_0bad_c0de;
 
   function automatic logic [511:0] line_data();
     logic [511:0] line;
@@ -401,6 +429,7 @@ module kielce_ic_xprop_tb;
   int          requests = 0;
   logic [44:0] request_address;
   logic [4:0]  request_source;
+  logic [4:0]  last_source;
 
   always @(posedge clk) begin
     if (watching && l2_a_valid === 1'b1 && l2_a_ready === 1'b1) begin
@@ -408,6 +437,7 @@ module kielce_ic_xprop_tb;
         request_address = l2_a_address;
         request_source  = l2_a_source;
       end
+      last_source = l2_a_source;
       requests = requests + 1;
     end
   end
@@ -418,12 +448,12 @@ module kielce_ic_xprop_tb;
     #0.1;
   endtask
 
-  task automatic fetch(logic [1:0] sector, string what);
+  task automatic fetch(logic [7:0] set, logic [32:0] tag, logic [1:0] sector, string what);
     int guard;
     bit accepted;
     bp_req_valid  = 1'b1;
-    bp_req_set    = LINE_SET;
-    bp_req_tag    = LINE_TAG;
+    bp_req_set    = set;
+    bp_req_tag    = tag;
     bp_req_sector = sector;
     guard = 0;
     accepted = 0;
@@ -437,6 +467,28 @@ module kielce_ic_xprop_tb;
     bp_req_set    = '0;
     bp_req_tag    = '0;
     bp_req_sector = '0;
+    if (!accepted) begin
+      traffic_error({what, " not accepted within 200 cycles"});
+    end
+  endtask
+
+  task automatic prefetch(logic [7:0] set, logic [32:0] tag, string what);
+    int guard;
+    bit accepted;
+    pf_req_valid = 1'b1;
+    pf_req_set   = set;
+    pf_req_tag   = tag;
+    guard = 0;
+    accepted = 0;
+    while (!accepted && guard < 200) begin
+      @(posedge clk);
+      accepted = (pf_req_ready === 1'b1);
+      guard = guard + 1;
+    end
+    #0.1;
+    pf_req_valid = 1'b0;
+    pf_req_set   = '0;
+    pf_req_tag   = '0;
     if (!accepted) begin
       traffic_error({what, " not accepted within 200 cycles"});
     end
@@ -506,9 +558,67 @@ module kielce_ic_xprop_tb;
     end
   endtask
 
-  // SEQUENCE
-  initial begin
+  // Line A missed, granted critical half first, then hit
+  task automatic miss_then_hit();
     int guard;
+    fetch(LINE_SET, LINE_TAG, 2'd3, "first fetch");
+    guard = 0;
+    while (requests == 0 && guard < 100) begin
+      @(posedge clk);
+      guard = guard + 1;
+    end
+    #0.1;
+    if (requests == 0) begin
+      traffic_error("no L2 request for the missing line");
+    end else if (request_address !== {LINE_TAG, LINE_SET[5:0], 2'd3, 4'd0}) begin
+      traffic_error($sformatf("L2 address %h, expected %h", request_address, {LINE_TAG, LINE_SET[5:0], 2'd3, 4'd0}));
+    end
+    $display("L2 request %h source %0d %s", request_address, request_source, stamp());
+    wait_core(3);
+    send_beat(1'b1);
+    send_beat(1'b0);
+    wait_transfers(2, 100, "miss");
+    $display("miss delivered in %0d transfers %s", transfers, stamp());
+    wait_core(20);
+    fetch(LINE_SET, LINE_TAG, 2'd0, "refetch");
+    wait_transfers(3, 100, "refetch");
+    $display("refetch delivered %s", stamp());
+    if (transfers >= 3) begin
+      expect_transfer(0, 4'b1100, 1'b0);
+      expect_transfer(1, 4'b0011, 1'b1);
+      expect_transfer(2, 4'b1111, 1'b1);
+    end
+    wait_core(60);
+    if (transfers != 3) begin
+      traffic_error($sformatf("%0d transfers in all, expected 3", transfers));
+    end
+    if (requests != 1) begin
+      traffic_error($sformatf("%0d L2 requests in all, expected 1", requests));
+    end
+  endtask
+
+  function automatic logic [511:0] other_line(logic [7:0] set);
+    logic [511:0] line;
+    for (int word = 0; word < 8; word++) begin
+      line[64*word +: 64] = {24'hfeed_00, set, OTHER_TAG[31:0] ^ (32'h0101_0101 * 32'(word + 1))};
+    end
+    return line;
+  endfunction
+
+  // SEQUENCE
+  // The script reads every register from the dump, at the core release and after the reset of one cycle.
+  string dump_file;
+
+  initial begin
+    int           guard;
+    logic [4:0]   refill_source;
+    logic [4:0]   granted_source;
+    logic [511:0] grant_line;
+    if (!$value$plusargs("dump=%s", dump_file)) begin
+      $display("no +dump=FILE given for the register values at the core release");
+      $display("XPROP FAIL");
+      $finish;
+    end
     drive_unknown();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -527,6 +637,8 @@ module kielce_ic_xprop_tb;
     $display("ring reset released at %0.3f ns, checking from here", $realtime);
     repeat (4) @(posedge clk);
     #0.1;
+    $dumpfile(dump_file);
+    $dumpvars(0, u_dut);
     rst_n = 1'b1;
     core_released = 1;
     credit_return = 1;
@@ -546,45 +658,77 @@ module kielce_ic_xprop_tb;
 
     fork
       ring_reads();
-      begin
-        // a fetch that misses, its grant, then the same line again
-        fetch(2'd3, "first fetch");
-        guard = 0;
-        while (requests == 0 && guard < 100) begin
-          @(posedge clk);
-          guard = guard + 1;
-        end
-        #0.1;
-        if (requests == 0) begin
-          traffic_error("no L2 request for the missing line");
-        end else if (request_address !== {LINE_TAG, LINE_SET[5:0], 2'd3, 4'd0}) begin
-          traffic_error($sformatf("L2 address %h, expected %h", request_address, {LINE_TAG, LINE_SET[5:0], 2'd3, 4'd0}));
-        end
-        $display("L2 request %h source %0d %s", request_address, request_source, stamp());
-        wait_core(3);
-        send_beat(1'b1);
-        send_beat(1'b0);
-        wait_transfers(2, 100, "miss");
-        $display("miss delivered in %0d transfers %s", transfers, stamp());
-        wait_core(20);
-        fetch(2'd0, "refetch");
-        wait_transfers(3, 100, "refetch");
-        $display("refetch delivered %s", stamp());
-      end
+      miss_then_hit();
     join
 
-    if (transfers >= 3) begin
-      expect_transfer(0, 4'b1100, 1'b0);
-      expect_transfer(1, 4'b0011, 1'b1);
-      expect_transfer(2, 4'b1111, 1'b1);
+    // CORE RESET OF ONE CYCLE IN MID-TRAFFIC
+    // The pin is low across one rising edge, so the logic is in reset at the third edge alone.
+    // Every register with a reset must take it there, whatever the traffic, while one without
+    // reset loads its next state. At that edge hits of line A stream to the fetch queue, the
+    // refill of a granted prefetch waits for bank cycles, the beats of a second one have just
+    // arrived, two more prefetches wait behind a held A request, and the core inputs are unknown.
+    prefetch(OTHER_SET, OTHER_TAG, "first granted prefetch");
+    wait_core(10);
+    refill_source = last_source;
+    prefetch(OTHER_SET + 8'd1, OTHER_TAG, "second granted prefetch");
+    wait_core(10);
+    granted_source = last_source;
+    if (requests != 3) begin
+      traffic_error($sformatf("%0d L2 requests for the granted prefetches, expected 2", requests - 1));
     end
-    wait_core(60);
-    if (transfers != 3) begin
-      traffic_error($sformatf("%0d transfers in all, expected 3", transfers));
+    l2_a_ready = 1'b0;
+    prefetch(OTHER_SET + 8'd2, OTHER_TAG, "held prefetch");
+    prefetch(OTHER_SET + 8'd3, OTHER_TAG, "queued prefetch");
+    wait_core(10);
+    if (l2_a_valid !== 1'b1) begin
+      traffic_error("no prefetch held on the A pins before the core reset");
     end
-    if (requests != 1) begin
-      traffic_error($sformatf("%0d L2 requests in all, expected 1", requests));
+    bp_req_valid  = 1'b1;
+    bp_req_set    = LINE_SET;
+    bp_req_tag    = LINE_TAG;
+    bp_req_sector = 2'd0;
+    wait_core(2);
+    grant_line = other_line(OTHER_SET);
+    l2_d_valid  = 1'b1;
+    l2_d_source = refill_source;
+    l2_d_data   = grant_line[255:0];
+    l2_d_ecc    = beat_check(grant_line[255:0]);
+    wait_core(1);
+    l2_d_data   = grant_line[511:256];
+    l2_d_ecc    = beat_check(grant_line[511:256]);
+    wait_core(1);
+    l2_d_valid  = 1'b0;
+    wait_core(6);
+    if (transfers <= 3) begin
+      traffic_error("no hits streaming before the core reset");
     end
+
+    // One corrected word in the first beat, and a corrected and an uncorrectable word in the second
+    rst_n = 1'b0;
+    grant_line = other_line(OTHER_SET + 8'd1);
+    l2_d_valid  = 1'b1;
+    l2_d_source = granted_source;
+    l2_d_data   = grant_line[255:0] ^ 256'h1;
+    l2_d_ecc    = beat_check(grant_line[255:0]);
+    wait_core(1);
+    rst_n = 1'b1;
+    credit_return = 0;
+    l2_d_data = grant_line[511:256] ^ {128'h0, 64'h3, 64'h1};
+    l2_d_ecc  = beat_check(grant_line[511:256]);
+    wait_core(1);
+    drive_core_unknown();
+    wait_core(1);
+    drive_idle();
+    @(negedge clk);
+    $display("core reset of one cycle, logic in reset at the edge at %0.3f ns", $realtime - CORE_PERIOD / 2);
+    check_outputs_in_reset(0);
+    $dumpall;
+    transfers = 0;
+    requests = 0;
+    credit_return = 1;
+
+    // The reset emptied the cache, so line A misses again.
+    miss_then_hit();
 
     // VERDICT
     $display("checked %0d core cycles and %0d ring cycles after release", core_cycle, ring_cycle);

@@ -112,7 +112,7 @@ The test command, which CI runs:
 It runs, side by side, `signoff run signoff/kielce_ic.toml --only
 lock,design,bench,coverage,mutants` and the flow through detailed placement, then
 `signoff run --early` on the placed database, the floorplan and scan check, and
-the four-state check. Other targets:
+the four-state check with its bad inputs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -122,7 +122,7 @@ the four-state check. Other targets:
 | `make function` | the testbench, coverage and mutants through `signoff` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, outline, macros, pins, scan chains and routing layers against the plan |
-| `make check-xprop` | four-state Icarus run: no unknown control output after reset |
+| `make check-xprop` | four-state Icarus run: no unknown control output after reset, every register with a reset known at release and back at its reset value after a one-cycle reset |
 | `make check-scan-shift` | shift patterns through all 8 chains of a netlist (SCAN_NETLIST=...) |
 | `make check-targets` | SLVT share, hold-buffer area, clock-gated flops, port-register skew and insertion delay of a database (TARGETS_DB=..., TARGETS_SPEF=...) |
 | `make check-targets-fault`, `check-xprop-fault`, `check-scan-shift-fault`, `check-floorplan-fault` | each own check on a bad input made at run time; passes only when the check fails and names the fault |
