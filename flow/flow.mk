@@ -160,7 +160,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_openroad,route,$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/eco.odb: private FLOW_THREADS := 14
-$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
+$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call flow_openroad,eco,$(ECO_SETTINGS))
 

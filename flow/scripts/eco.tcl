@@ -74,12 +74,7 @@ foreach net [dict values $changed_nets] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets routed again"
 
-# DETAILED ROUTE
-# On a routed database the router leaves routed nets alone in its first three passes and routes
-# the rest; from the fourth on it repairs as in a whole run.
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [regexp -all -line {^\s*violation type} [read [open $reports/eco_drc.rpt]]]
-puts "eco: $violations routing violations"
-
 set stage eco
+source [file dirname [info script]]/eco_route.tcl
+
 source [file dirname [info script]]/fill_extract.tcl

@@ -1,0 +1,40 @@
+# DETAILED ROUTE OF AN ECO
+# On a routed database the router leaves routed nets alone in its first three passes and routes
+# the rest; from the fourth on it repairs as in a whole run. In those later passes it can stop on a
+# pin of an untouched net that has no access point (DRT-1231, run r6). The wires of every net on
+# that pin's cell are then destroyed and the route is run again, at most five times.
+set route_attempts 0
+while {1} {
+  incr route_attempts
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} route_message]
+  set route_log [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
+  set blocked [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $blocked] == 0 || $route_attempts >= 5} {
+    error "$stage: detailed route failed in attempt $route_attempts: $route_message"
+  }
+  foreach {line pin} $blocked {
+    set pin [string map {\\ ""} $pin]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "$stage: no cell for pin $pin of DRT-1231"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+    puts "$stage: pin $pin without access point in attempt $route_attempts, nets [join $nets {, }] routed again"
+  }
+}
+set violations [regexp -all -line {^\s*violation type} [read [open $reports/${stage}_drc.rpt]]]
+puts "$stage: $violations routing violations after $route_attempts route attempts"
