@@ -1,8 +1,8 @@
 # DETAILED ROUTE OF AN ECO
 # On a routed database the router leaves routed nets alone in its first three passes and routes
 # the rest; from the fourth on it repairs as in a whole run. In those later passes it can stop on a
-# pin of an untouched net that has no access point (DRT-1231, run r6). The wires of every net on
-# that pin's cell are then destroyed and the route is run again, at most five times.
+# pin of an untouched net that has no access point (DRT-1231, run r6). That net's wires are then
+# destroyed and the route is run again, at most five times.
 set route_attempts 0
 while {1} {
   incr route_attempts
@@ -17,23 +17,21 @@ while {1} {
     error "$stage: detailed route failed in attempt $route_attempts: $route_message"
   }
   foreach {line pin} $blocked {
-    set pin [string map {\\ ""} $pin]
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "$stage: no cell for pin $pin of DRT-1231"
+    # The message gives the name as the database holds it, brackets escaped.
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+      error "$stage: no pin $pin of DRT-1231 in the database"
     }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net eq "NULL"} {
+      error "$stage: pin $pin of DRT-1231 is on no net"
     }
-    puts "$stage: pin $pin without access point in attempt $route_attempts, nets [join $nets {, }] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "$stage: pin $pin without access point in attempt $route_attempts, net [$net getName] routed again"
   }
 }
 set violations [regexp -all -line {^\s*violation type} [read [open $reports/${stage}_drc.rpt]]]
