@@ -18,6 +18,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/$stage.spef
 read_spef $::env(FLOW_DIR)/$stage.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> missing partial]} {
+  error "$stage: no parasitic annotation report"
+}
+if {$missing > 0 || $partial > 0} {
+  error "$stage: $stage.spef leaves $missing drivers unannotated and $partial partly annotated"
+}
+puts "$stage: every driver annotated from $stage.spef"
 report_corners $stage
 report_scan_enable $stage
 report_clock_tree $stage

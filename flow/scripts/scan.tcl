@@ -318,7 +318,9 @@ proc enable_buffer {points sinks level} {
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $buffer setLocation {*}[[[lindex $nearest 2] getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  # The net must not share the buffer's name, or the SPEF reader takes its inner nodes for pins of
+  # the buffer and drops them (STA-1652, run r6).
+  set output [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm Y] connect $output
   foreach sink $sinks {
     $sink disconnect
