@@ -72,9 +72,13 @@ foreach net [dict values $changed_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets routed again"
+puts "eco: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets changed"
 
+# The incremental route of run r6's 358 changed nets stopped at 81 violations (shorts and spacing
+# around new buffers) through 60 passes, while the whole route of the same block had converged to
+# none. The ECO therefore routes the whole block again from its guides.
 set stage eco
+set eco_route_mode full
 source [file dirname [info script]]/eco_route.tcl
 
 source [file dirname [info script]]/fill_extract.tcl

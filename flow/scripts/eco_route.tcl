@@ -1,8 +1,29 @@
 # DETAILED ROUTE OF AN ECO
-# On a routed database the router leaves routed nets alone in its first three passes and routes
+# In the incremental mode the router leaves routed nets alone in its first three passes and routes
 # the rest; from the fourth on it repairs as in a whole run. In those later passes it can stop on a
 # pin of an untouched net that has no access point (DRT-1231, run r6). That net's wires are then
-# destroyed and the route is run again, at most five times.
+# destroyed and the route is run again, at most five times. In the full mode every signal wire is
+# destroyed first, and the router routes the whole block again from the global-route guides that
+# the database keeps.
+if {![info exists eco_route_mode]} {
+  set eco_route_mode incremental
+}
+if {$eco_route_mode eq "full"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "$stage: wires of $destroyed nets destroyed, whole block routed again from its guides"
+} elseif {$eco_route_mode ne "incremental"} {
+  error "$stage: unknown route mode $eco_route_mode"
+}
 set route_attempts 0
 while {1} {
   incr route_attempts
