@@ -8,6 +8,7 @@ SIGNOFF_CORES  ?= 6
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/b0_checks.mk
 include flow/views.mk
 
 .PHONY: all ci function early check-floorplan check-xprop signoff pictures

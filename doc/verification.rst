@@ -262,6 +262,73 @@ reset value is still not seen, and a register wrongly put on the list of
 registers without reset is not checked for its reset at all. The lists were
 compared with the RTL's reset branches by name only.
 
+B0 against A0
+-------------
+
+``make check-b0`` compares B0's final database with A0's and judges the B0
+conditions that ``signoff`` does not measure. It counts the instances that B0
+adds, resizes, moves or removes against A0's standard cells and macros, and
+fails above 4%. Taps, decaps and fill are left out by their LEF class
+(``CORE WELLTAP``, ``CORE SPACER``, ``ENDCAP``). Every macro, flop and latch of
+A0 must keep its master, place and orientation. The clock tree of ``clk`` and
+``ring_clk`` is traced from the clock ports through buffers, inverters and the
+clock input of each clock gate to the register and macro pins. No tree cell
+may be added, removed, resized or moved, and no tree cell or sink may change
+its driver.
+
+``check_targets.tcl`` then runs on each revision with its own extracted
+parasitics (``eco.spef`` for A0, B0's ``final.spef``). B0 must meet all of its
+targets, among them the SLVT share of at most 35% and hold buffers under 10% of
+the cell area. The worst port-register offset from the mean arrival and the
+mean insertion delay of each clock, at SS and FF, may differ from A0's by 2 ps
+at most. The tree keeps its cells and sinks, so only rerouted or newly coupled
+neighbours of its wires can move an arrival.
+
+``make check-b0-fault`` makes seven copies of A0's final database with one
+fault each and judges them against A0 with A0's parasitics, whose net names
+the copies keep. It passes only when ``check_b0`` fails on every copy, on the
+expected check, and names the instance that was changed. With ``make -j2 -O``
+it takes about 15 minutes. The lines below come from the routed database of
+the current flow and its extraction, standing in for A0's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bad input
+     - Printed on the bad input
+   * - The ``fq_valid`` output register moved three sites east
+     - ``FAIL fixed_registers: 1 (limit 0 changes), 1 changes:
+       u_output.fq_valid$_SDFF_PN0_ moved by (0.162, 0.000) um``
+   * - ``u_tag_way0.u_macro`` moved four sites east
+     - ``FAIL fixed_macros: 1 (limit 0 changes), 1 changes:
+       u_tag_way0.u_macro moved by (0.216, 0.000) um``
+   * - 5% of the base, logic gates only, resized to twice their drive
+     - ``FAIL changed_instances: 5.00% (limit <= 4%), 3011 of 60206 A0
+       standard cells and macros``
+   * - The clock buffer nearest to the ``fq_valid`` register, a
+       ``BUFx16f``, swapped for the delay cell ``HB4xp67``
+     - ``FAIL clock_tree`` naming that buffer as resized, and ``FAIL
+       clk_port_skew_change: 11.5 ps (limit <= 2 ps)``
+   * - The root buffer of ``clk`` resized from ``BUFx16f`` to ``BUFx2``
+     - ``FAIL clock_tree`` naming ``clkbuf_0_clk``, and ``FAIL
+       clk_insertion_change: 44.0 ps (limit <= 2 ps)``
+   * - Logic gates swapped to SLVT until SLVT is 40% of the cells
+     - ``FAIL slvt_share: 40.00% (limit <= 35%)``
+   * - Hold buffers resized to ``BUFx12f`` until they take 11% of the cell
+       area (1,996 of them, under the 4% of changes)
+     - ``FAIL hold_buffer_area: 11.00% (limit < 10%)``
+
+A missing database, SPEF or log, a run of ``check_targets.tcl`` that stops, or
+a figure that its log does not give makes ``check_b0`` print ``check_b0:
+cannot run`` and fail.
+
+Weakness: the clock comparison reads only the figures that
+``check_targets.tcl`` prints, the worst port register and the mean of each
+clock. A register whose arrival moves but stays inside the spread of the
+others is not seen there. A changed tree cell or sink is still seen by the tree
+comparison, but a rerouted clock wire is seen only through those figures.
+
 Not covered
 -----------
 

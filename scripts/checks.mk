@@ -161,3 +161,48 @@ check-floorplan-fault:
 
 .PHONY: check-scan-shift check-targets check-targets-fault check-xprop-fault check-scan-shift-fault check-floorplan-fault
 
+# SETUP PATHS
+# The worst setup paths at SS in each mode, one per endpoint, with their startpoints, logic depth,
+# delay shares and clock skew. Each mode's table and full paths go to SETUP_DIR.
+SETUP_DB ?= $(CHECKS_ROOT)/build/flow/final.odb
+SETUP_SPEF ?= $(CHECKS_ROOT)/build/signoff/kielce_ic/parasitics/SS.spef
+SETUP_DIR ?= $(CHECKS_DIR)/setup_paths
+SETUP_MODES ?= func shift
+
+setup-paths:
+	@mkdir -p $(SETUP_DIR)
+	@for mode in $(SETUP_MODES); do \
+	  status=0; env SETUP_DB=$(abspath $(SETUP_DB)) SETUP_SPEF=$(abspath $(SETUP_SPEF)) \
+	    SETUP_SDC=$(CHECKS_ROOT)/constraints/kielce_ic.$$mode.sdc SETUP_DIR=$(abspath $(SETUP_DIR)) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_THREADS=$(CHECKS_THREADS) timeout $(CHECKS_TIME_LIMIT) \
+	    openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_ROOT)/scripts/setup_paths.tcl \
+	    >$(SETUP_DIR)/setup_paths_$$mode.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] || { grep -v '^\[INFO' $(SETUP_DIR)/setup_paths_$$mode.log | tail -n 20; \
+	    echo "FAIL setup_paths: openroad exit status $$status in mode $$mode"; exit 1; }; \
+	  cat $(SETUP_DIR)/setup_paths_$$mode.txt; echo; \
+	done
+
+.PHONY: setup-paths
+
+# B0 CONSTRAINTS ON A0
+# A0's final database timed with B0's constraints at SS and FF in both modes, each in a session of
+# its own, with the extracted parasitics of that corner. The survey counts the data nets over B0's
+# transition limit by class and the hold endpoints below 0.
+SURVEY_DB ?= $(CHECKS_ROOT)/build/flow/final.odb
+SURVEY_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/kielce_ic/parasitics
+SURVEY_DIR ?= $(CHECKS_DIR)/b0_survey
+
+b0-survey:
+	@mkdir -p $(SURVEY_DIR)
+	@for corner in SS FF; do for mode in func shift; do \
+	  status=0; env SURVEY_DB=$(abspath $(SURVEY_DB)) SURVEY_SPEF=$(abspath $(SURVEY_SPEF_DIR))/$$corner.spef \
+	    SURVEY_SDC=$(CHECKS_ROOT)/constraints/kielce_ic_b0.$$mode.sdc SURVEY_CORNER=$$corner SURVEY_MODE=$$mode \
+	    SURVEY_OUT=$(abspath $(SURVEY_DIR)) SURVEY_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    timeout $(CHECKS_TIME_LIMIT) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
+	    $(CHECKS_ROOT)/scripts/b0_survey.tcl >$(SURVEY_DIR)/$${corner}_$$mode.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] || { grep -v '^\[INFO' $(SURVEY_DIR)/$${corner}_$$mode.log | tail -n 20; \
+	    echo "FAIL b0_survey: openroad exit status $$status at $$corner in mode $$mode"; exit 1; }; \
+	  grep '^b0_survey:' $(SURVEY_DIR)/$${corner}_$$mode.log; \
+	done; done
+
+.PHONY: b0-survey

@@ -1,0 +1,8 @@
+# A0 CONSTRAINTS
+source [file join [file dirname [info script]] kielce_ic.func.sdc]
+
+# B0 LIMITS
+# The specification's B0 section doubles the hold uncertainty to 10 ps and lowers the data-net
+# transition limit to 120 ps. The clock-path limit of 100 ps set above stays as it is.
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 120 [current_design]
