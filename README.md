@@ -64,18 +64,32 @@ Closed:
   delay, floorplan and scan targets, each seen to fail on a bad input.
   `make signoff` runs them with the sign-off command.
 
+Changed since run r5, not yet through a whole sign-off run:
+- scan_en is distributed by a placed buffer tree timed against a 2 ns settle
+  budget (specification, section Scan enable). Placement now shows the real
+  worst path: -83.4 ps at SS with ideal clocks, from `u_refill.set[0]` to the
+  victim register, closed by the clock tree stage (+1.1 ps).
+- A0's ECO routes the whole block again from its guides, because the
+  incremental route of run r6 first stopped on a pin without access point
+  (DRT-1231) and then stalled at 81 violations
+  ([record](runs/r6_eco_access_point.rst)).
+- The scan-enable nets no longer share their buffers' names, which left 292
+  drivers partly annotated in the flow's SPEF; the routing and ECO stages now
+  fail on such a SPEF.
+- The four-state check catches a register that only loses its reset.
+- B0's constraints, sign-off configuration, own checks and the survey of A0
+  under B0's limits are written; the B0 ECO stage is being brought up.
+
 Open:
-- The flow constraints still give scan_en a maximum input delay of 0. Repair
-  at placement buffers its 6,700 loads as a chain whose far end is 1.8 ns from
-  the port, so the flow's own setup reports show -719.8 ps after placement and
-  -220.6 ps after global routing on paths that sign-off never times (scan_en is
-  constant in both modes). Cutting those setup paths in the flow is the next
-  change.
-- Hold buffers take 6.84% of the cell area (under the 10% target): the scan
-  inputs' hold checks now count in the flow, with a margin of 20 ps.
-- Setup margin is thin: +13.6 ps at SS in sign-off, +6.9 ps in the flow's own report after the ECO.
-- The locked planned size (94,000 cells) is twice the requirements' 47,000; it
-  stands in [signoff/pending](signoff/pending).
+- Run r7, the clean rebuild of commit 5584fbf, is running; its figures will
+  replace run r5's here.
+- Port registers arrive up to 30.3 ps before the mean clock arrival at SS after
+  routing in run r7 (the output registers `u_output.fq_data[*]` in the north
+  band), over the specification's 30 ps; at the clock tree stage they were
+  within 23.4 ps.
+- Setup margin is thin: +13.6 ps at SS in run r5's sign-off.
+- B0: the ECO stage, its sign-off, the hand-off views of both revisions and
+  the release.
 
 ## Targets against results
 
