@@ -81,12 +81,18 @@ Changed since run r5, not yet through a whole sign-off run:
   under B0's limits are written; the B0 ECO stage is being brought up.
 
 Open:
-- Run r7, the clean rebuild of commit 5584fbf, is running; its figures will
-  replace run r5's here.
-- Port registers arrive up to 30.3 ps before the mean clock arrival at SS after
-  routing in run r7 (the output registers `u_output.fq_data[*]` in the north
-  band), over the specification's 30 ps; at the clock tree stage they were
-  within 23.4 ps.
+- Run r7, the clean rebuild of commit 5584fbf, routed with no violation and
+  passed the ECO with no routing violation, but its final database misses
+  three of A0's targets in the flow's own extraction: setup WNS -3.5 ps at SS,
+  4 data nets over the 160 ps transition limit, and port registers up to
+  31.3 ps before the mean clock arrival (the output registers
+  `u_output.fq_data[*]` in the north band; 23.4 ps at the clock tree stage,
+  30.3 ps after routing). The ECO repairs before it routes the whole block
+  again, and that route moves the wires that the repair was judged on. A
+  second repair round with an incremental route after the whole one, and a
+  correction of the port registers' branches, are the next changes. Its
+  sign-off run decides the rest, and run r5's figures stand below until a
+  clean rebuild passes.
 - Setup margin is thin: +13.6 ps at SS in run r5's sign-off.
 - B0: the ECO stage, its sign-off, the hand-off views of both revisions and
   the release.
