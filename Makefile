@@ -10,6 +10,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/b0_checks.mk
 include flow/views.mk
+include flow/b0.mk
 
 .PHONY: all ci function early check-floorplan check-xprop signoff pictures
 

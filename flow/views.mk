@@ -73,3 +73,27 @@ VIEWS_ALL := $(VIEWS_PHYSICAL) $(VIEWS_DIR)/$(VIEWS_DESIGN).gds \
 .PHONY: views
 views: $(VIEWS_ALL)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_ALL))
+
+# B0
+# The same views of B0's database, into B0's own folder, from B0's constraints.
+B0_VIEWS_DIR := $(FLOW_ROOT)/build/b0/views
+
+.PHONY: views-b0
+views-b0: flow-b0
+	$(MAKE) --no-print-directory views VIEWS_DB=$(FLOW_ROOT)/build/b0/final.odb VIEWS_GDS=$(FLOW_ROOT)/build/b0/final.gds \
+	  VIEWS_DIR=$(B0_VIEWS_DIR) VIEWS_CONSTRAINTS=$(FLOW_ROOT)/constraints/kielce_ic_b0
+
+# COMMITTED TEXT VIEWS
+# The small views of each revision are kept in views/a0 and views/b0, so that an integrator can read
+# them without a build. The sign-off configurations compare them with a fresh build.
+VIEWS_TEXT := $(VIEWS_DESIGN).lef $(VIEWS_DESIGN).pins.csv $(VIEWS_DESIGN).sram_power.csv \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DESIGN).$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DESIGN)_$(corner).lib)
+
+.PHONY: views-text
+views-text: views views-b0
+	@mkdir -p $(FLOW_ROOT)/views/a0 $(FLOW_ROOT)/views/b0
+	@for file in $(VIEWS_TEXT); do \
+	  cp $(VIEWS_DIR)/$$file $(FLOW_ROOT)/views/a0/$$file; \
+	  cp $(B0_VIEWS_DIR)/$$file $(FLOW_ROOT)/views/b0/$$file; \
+	done
+	@ls -l $(FLOW_ROOT)/views/a0 $(FLOW_ROOT)/views/b0
