@@ -131,3 +131,23 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after pass 8 and after the ECO
      - 31,945
      - `r5 <r5_first_signoff.rst>`_
+   * - r6
+     - abe3845 (frozen), flow of 869d2ac
+     - ECO route, stopped on DRT-1231
+     - -18.7 (SS, extracted, before the ECO)
+     - -74.2
+     - +2.0 (FF, extracted, before the ECO)
+     - 0 at global route
+     - 0 after detailed routing
+     - 31,904
+     - `r6 <r6_eco_access_point.rst>`_
+   * - r7
+     - abe3845 (frozen), flow of 5584fbf
+     - ECO with a whole route; finishing, views and sign-off not in the record
+     - -3.5 (SS, extracted, after the ECO)
+     - -9.5
+     - +10.1 (FF, extracted, after the ECO)
+     - 0 at global route
+     - 0 after detailed routing and after the ECO
+     - 31,904
+     - `r7 <r7_clean_rebuild.rst>`_
