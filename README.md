@@ -58,7 +58,7 @@ Closed:
   The command's own notes on what it left out (DRC on 124 of 620 windows, the
   SRAMs as black boxes, 584 of 22,754 rtl compare points by random simulation)
   are in the run's record.
-- CI (`make ci`) passes on a clean clone of commit 2a6c3fb in 17 minutes.
+- CI (`make ci`) passes on a clean clone of commit c55cd0a: 6 of 6 steps, 28 minutes with other jobs on the machine (17 minutes alone on commit 2a6c3fb).
 - Own checks: scan shift through all 8 chains, four-state reset check, SLVT
   share, hold-buffer share, clock-gated share, port-register skew and insertion
   delay, floorplan and scan targets, each seen to fail on a bad input.
