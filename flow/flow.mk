@@ -76,10 +76,13 @@ ROUTE_PASSES ?=
 ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PASSES=$(ROUTE_PASSES)
 
 # ECO ON THE ROUTED DATABASE
-# Repair from extracted parasitics, aiming below each limit by these margins (percent of the slew
-# limit, ps of hold), then incremental routing of the changed nets.
+# Repair from extracted parasitics, aiming inside each limit by these margins (percent of the slew
+# limit, ps of setup and hold), for what routing the whole block again moves; port registers more
+# than ECO_PORT_TRIM ps early get delay buffers of the tree stage's step; a second round only where
+# the first leaves a miss.
 ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
-  ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 ECO_PORT_TRIM=20 \
+  ECO_ROUNDS=2 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
 
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.

@@ -38,9 +38,9 @@ proc report_corners {stage} {
   }
 }
 
-# Clock latency, skew and clock-pin slew per clock and corner, and the registers on port paths
-# against the mean arrival, which is what the port budgets count from.
-proc report_clock_tree {stage} {
+# The registers on port paths: those that end a path from an input or start one to an output, the
+# scan ports aside. The port budgets count from the mean clock arrival at the registers.
+proc port_registers {} {
   set port_registers [dict create]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -62,22 +62,46 @@ proc report_clock_tree {stage} {
       dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
+  return $port_registers
+}
+
+# The port register furthest from its clock's mean arrival, per clock and corner, as a dict of
+# clock, corner and {offset in ps, pin}.
+proc port_register_offsets {} {
+  set port_registers [port_registers]
+  set offsets [dict create]
   foreach clock {clk ring_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
     foreach scene $::corners {
       set mean [dict get $means $scene]
-      set latencies {}
       set worst 0.0
       set worst_pin ""
       foreach {pin corners} $pins {
-        set latency [dict get $corners $scene]
-        lappend latencies $latency
-        set offset [expr {abs($latency - $mean)}]
+        set offset [expr {abs([dict get $corners $scene] - $mean) * 1e12}]
         if {[dict exists $port_registers [get_full_name [$pin instance]]] && $offset > $worst} {
           set worst $offset
           set worst_pin [get_full_name $pin]
         }
       }
+      dict set offsets $clock $scene [list $worst $worst_pin]
+    }
+  }
+  return $offsets
+}
+
+# Clock latency, skew and clock-pin slew per clock and corner, and the registers on port paths
+# against the mean arrival.
+proc report_clock_tree {stage} {
+  set offsets [port_register_offsets]
+  foreach clock {clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach scene $::corners {
+      set mean [dict get $means $scene]
+      set latencies {}
+      foreach {pin corners} $pins {
+        lappend latencies [dict get $corners $scene]
+      }
+      lassign [dict get $offsets $clock $scene] worst worst_pin
       set slews {}
       foreach pin [dict keys $pins] {
         set vertex [lindex [$pin vertices] 0]
@@ -89,7 +113,7 @@ proc report_clock_tree {stage} {
         $stage $clock $scene [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$latencies] * 1e12}] \
         [expr {[tcl::mathfunc::max {*}$latencies] * 1e12}] \
         [expr {([tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]) * 1e12}] \
-        [expr {$worst * 1e12}] $worst_pin [tcl::mathfunc::max {*}$slews]]
+        $worst $worst_pin [tcl::mathfunc::max {*}$slews]]
     }
   }
 }

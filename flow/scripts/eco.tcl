@@ -16,69 +16,155 @@ set reports $::env(FLOW_DIR)/reports
 # misses are repaired here, from the routed database and its extracted parasitics.
 read_spef $::env(FLOW_DIR)/route.spef
 report_corners eco_before
+report_clock_tree eco_before
 puts "eco_before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# CELLS BEFORE REPAIR
-# Every placed cell is locked, so that legalization moves only new and resized cells.
-remove_fillers
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# PORT REGISTER TRIM
+# The specification holds every port register within 30 ps of its clock's mean arrival at SS and
+# FF. After routing, output registers of fq_data sat up to 30.7 ps early at SS (run r6), on short
+# leaves of a gate whose branch the tree stage balances as a whole. A port register more than
+# ECO_PORT_TRIM ps early at SS, from extracted parasitics, gets delay buffers of about DELAY_STEP
+# ps each in front of its clock pin, placed beside it. Routing the block again moved the worst
+# port register by 1 ps in run r7, well inside the 10 ps that the trim leaves.
+proc trim_port_registers {} {
+  global block
+  set port_registers [port_registers]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
+  set trimmed 0
+  set buffers 0
+  foreach {pin corners} $pins {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set early [expr {($mean - [dict get $corners slow]) * 1e12}]
+    if {$early <= $::env(ECO_PORT_TRIM)} {
+      continue
+    }
+    set count [expr {int(ceil(($early - $::env(ECO_PORT_TRIM)) / $::env(DELAY_STEP)))}]
+    set clock_pin [sta::sta_to_db_pin $pin]
+    lassign [[$clock_pin getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name "clk_trim$buffers"
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    incr trimmed
   }
+  puts "eco: $trimmed port registers more than $::env(ECO_PORT_TRIM) ps early at SS, $buffers delay buffers"
 }
 
-# REPAIR
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The padding spaces new cells where there is room, but a resized cell may end beside a locked one
-# (4 such cells in run r5), which is legal. The check after fill then judges abutment by the rows
-# alone.
-set_placement_padding -global -left 0 -right 0
-
-# CHANGED NETS
-# A net that reaches a new, resized or moved cell loses its detailed wires, so that the router
-# connects it again to the cell's pins as they now stand.
-set changed_cells 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+# MISSES
+# What the specification holds at sign-off: setup and hold at both corners, no slew or capacitance
+# violation, and every port register within 30 ps of its clock's mean.
+proc eco_misses {} {
+  set misses {}
+  foreach scene $::corners {
+    foreach check {max min} {
+      set slack [sta::worst_slack -scene $scene -$check]
+      if {$slack < 0} {
+        lappend misses [format "%s %s slack %.1f ps" $scene [dict get {max setup min hold} $check] $slack]
+      }
     }
   }
-}
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  if {$slews > 0 || $caps > 0} {
+    lappend misses "$slews slew and $caps capacitance violations"
   }
+  dict for {clock scenes} [port_register_offsets] {
+    dict for {scene worst} $scenes {
+      if {[lindex $worst 0] > 30.0} {
+        lappend misses [format "%s port register %.1f ps from the mean at %s" $clock [lindex $worst 0] $scene]
+      }
+    }
+  }
+  return $misses
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets changed"
 
-# The incremental route of run r6's 358 changed nets stopped at 81 violations (shorts and spacing
-# around new buffers) through 60 passes, while the whole route of the same block had converged to
-# none. The ECO therefore routes the whole block again from its guides.
+# ROUNDS
+# Each round repairs from extracted parasitics, legalizes the new and resized cells and routes the
+# whole block again. Setup is repaired to ECO_SETUP_MARGIN above 0 and slew to ECO_SLEW_MARGIN
+# percent below its limit, because routing the block again moved setup by up to 8 ps and two
+# repaired nets from 144 ps to 165 ps (run r7). A second round runs only where the first leaves a
+# miss.
+remove_fillers
 set stage eco
 set eco_route_mode full
-source [file dirname [info script]]/eco_route.tcl
+for {set round 1} {1} {incr round} {
+  # Every placed cell is locked, so that legalization moves only new and resized cells.
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
 
-source [file dirname [info script]]/fill_extract.tcl
+  global_route -start_incremental
+  if {$round == 1} {
+    trim_port_registers
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The padding spaces new cells where there is room, but a resized cell may end beside a locked one
+  # (4 such cells in run r5), which is legal. The check after fill then judges abutment by the rows
+  # alone.
+  set_placement_padding -global -left 0 -right 0
+
+  # CHANGED NETS
+  # A net that reaches a new, resized or moved cell gets new guides from global routing.
+  set changed_cells 0
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts "eco: round $round, $changed_cells new, resized or moved cells, [dict size $changed_nets] nets changed"
+
+  # The incremental route of run r6's 358 changed nets stopped at 81 violations (shorts and spacing
+  # around new buffers) through 60 passes, while the whole route of the same block had converged to
+  # none. The ECO therefore routes the whole block again from its guides.
+  source [file dirname [info script]]/eco_route.tcl
+  source [file dirname [info script]]/fill_extract.tcl
+
+  set misses [eco_misses]
+  if {[llength $misses] == 0} {
+    puts "eco: no miss after round $round"
+    break
+  }
+  puts "eco: after round $round: [join $misses {; }]"
+  if {$round >= $::env(ECO_ROUNDS)} {
+    puts "eco: misses left after the last round, $round"
+    break
+  }
+  remove_fillers
+}
