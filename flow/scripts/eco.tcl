@@ -119,6 +119,14 @@ for {set round 1} {1} {incr round} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  # A resized cell keeps its origin and can then overlap a neighbour (hold33986 on run r7's routed
+  # database), so resized cells are legalized with the new ones.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
   detailed_placement
   foreach inst $locked {
@@ -129,6 +137,7 @@ for {set round 1} {1} {incr round} {
   # (4 such cells in run r5), which is legal. The check after fill then judges abutment by the rows
   # alone.
   set_placement_padding -global -left 0 -right 0
+  check_placement -verbose
 
   # CHANGED NETS
   # A net that reaches a new, resized or moved cell gets new guides from global routing.
