@@ -143,7 +143,7 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - `r6 <r6_eco_access_point.rst>`_
    * - r7
      - abe3845 (frozen), flow of 5584fbf
-     - ECO with a whole route; finishing, views and sign-off not in the record
+     - sign-off; failed on setup, slew and port-register skew
      - -3.5 (SS, extracted, after the ECO)
      - -9.5
      - +10.1 (FF, extracted, after the ECO)

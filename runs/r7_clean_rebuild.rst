@@ -4,9 +4,9 @@ r7: clean rebuild with the scan-enable tree
 Run r7 is a fresh clone of commit 5584fbf, with build/ linked to an empty
 folder, and ``make signoff SIGNOFF_CORES=12``. It holds the scan-enable tree,
 the scan-enable nets named apart from their buffers, and the ECO that routes
-the whole block again (run r6). This record gives the flow up to the ECO. The
-finishing stage, the views and the sign-off run were still running when it was
-written, so their figures are not here.
+the whole block again (run r6). Sign-off failed on setup, slew and the
+port-register skew, the three misses that the flow's own extraction had shown
+after the ECO.
 
 Scan enable before and after
 ----------------------------
@@ -74,6 +74,25 @@ latest was 14.5 ps late, so the port registers sit on the early side of the
 mean. Their branches need about one delay step (14 ps) more than the branch
 balance gives them; the tree stage balances branches to an estimate, and
 routing moved them by 7 ps.
+
+Sign-off
+--------
+
+The command agreed with the flow's extraction to the picosecond. It passed 27
+checks and failed two, and the targets script failed one target:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst _51288_/C 0.1646 ns (at most 0.16), _51287_/Y 0.1641 ns (at most 0.16)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.003476 ns (at least 0), u_refill.entry[0]$_SDFF_PP0_/QN to u_line_state.g_set[235].u_set_gate.u_cell/ENA; 3 of 16024 endpoints miss
+    FAIL clk_port_skew: 31.3 ps (limit <= 30 ps at SS and FF), 955 port registers, SS 31.3 ps (u_output.fq_data[173]$_DFF_P_/CLK)
+
+The ECO that followed (run r8) repairs setup to +10 ps and slew to 20% below
+the limit before the whole route, gives each port register more than 20 ps
+early at SS a delay buffer in front of its clock pin, and runs a second round
+where the first leaves a miss.
 
 Stage wall times
 ----------------
