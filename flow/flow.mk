@@ -77,12 +77,12 @@ ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PAS
 
 # ECO ON THE ROUTED DATABASE
 # Repair from extracted parasitics, aiming inside each limit by these margins (percent of the slew
-# limit, ps of setup and hold), for what routing the whole block again moves; port registers more
-# than ECO_PORT_TRIM ps early get delay buffers of the tree stage's step; a second round only where
-# the first leaves a miss.
+# limit, ps of setup and hold), for what routing moves. Port registers more than ECO_PORT_TRIM ps
+# early get delay buffers of the tree stage's step. Rounds after the first run only where a miss is
+# left, at most ECO_ROUNDS in all.
 ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
   ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 ECO_PORT_TRIM=20 \
-  ECO_ROUNDS=2 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
+  ECO_ROUNDS=3 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
 
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.

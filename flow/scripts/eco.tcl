@@ -92,15 +92,16 @@ proc eco_misses {} {
 }
 
 # ROUNDS
-# Each round repairs from extracted parasitics, legalizes the new and resized cells and routes the
-# whole block again. Setup is repaired to ECO_SETUP_MARGIN above 0 and slew to ECO_SLEW_MARGIN
-# percent below its limit, because routing the block again moved setup by up to 8 ps and two
-# repaired nets from 144 ps to 165 ps (run r7). A second round runs only where the first leaves a
-# miss.
+# Each round repairs from extracted parasitics and legalizes the new and resized cells. The first
+# routes the whole block again. Setup is repaired to ECO_SETUP_MARGIN above 0 and slew to
+# ECO_SLEW_MARGIN percent below its limit, because routing the block again moved setup by up to
+# 8 ps and two repaired nets from 144 ps to 165 ps (run r7). Where a miss is left, a further round
+# routes only the nets of its changed cells, incrementally: a second whole route took the set-gate
+# enables of u_line_state from +10 ps to -8.9 ps again (run r8's ECO on run r7's routed database).
 remove_fillers
 set stage eco
-set eco_route_mode full
 for {set round 1} {1} {incr round} {
+  set eco_route_mode [expr {$round == 1 ? "full" : "incremental"}]
   # Every placed cell is locked, so that legalization moves only new and resized cells.
   set before [dict create]
   set locked {}
@@ -156,12 +157,21 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
+  if {$eco_route_mode eq "incremental"} {
+    foreach net [dict values $changed_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   puts "eco: round $round, $changed_cells new, resized or moved cells, [dict size $changed_nets] nets changed"
 
   # The incremental route of run r6's 358 changed nets stopped at 81 violations (shorts and spacing
   # around new buffers) through 60 passes, while the whole route of the same block had converged to
-  # none. The ECO therefore routes the whole block again from its guides.
+  # none. The first round therefore routes the whole block again from its guides, and later rounds
+  # route the nets of the routing markers again between attempts.
   source [file dirname [info script]]/eco_route.tcl
   source [file dirname [info script]]/fill_extract.tcl
 
