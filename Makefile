@@ -28,12 +28,24 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: flow-check
 
 # SIGN-OFF
-# Every stage to the GDS, the hand-off views, the project's own scripts and the command in both
-# modes at both corners. It takes hours. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# A0 and then B0: every stage to the GDS, the hand-off views, the project's own scripts and the
+# command in both modes at both corners. B0 is signed off whatever A0 gave. It takes hours.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: flow-finish views
-	env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	  TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh
+B0_CONFIG := signoff/kielce_ic_b0.toml
+define B0_OWN_CHECKS
+b0 check-b0
+scan_shift_b0 check-scan-shift SCAN_NETLIST=build/b0/final.v
+endef
+export B0_OWN_CHECKS
+
+signoff: flow-finish views flow-b0 views-b0
+	@status=0; \
+	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh || status=1; \
+	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	    SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh || status=1; \
+	  exit $$status
 
 check-xprop:
 	bash scripts/check_xprop.sh

@@ -6,11 +6,13 @@ B0_SDC := $(FLOW_ROOT)/constraints/kielce_ic_b0.flow.sdc
 B0_START_DB := $(FLOW_DIR)/final.odb
 B0_START_SPEF := $(FLOW_DIR)/eco.spef
 
-# Transition is repaired to 5% below the limit, hold to 3 ps and setup to 5 ps above it, for what
-# rerouting the changed nets moves. A net that repair_design leaves over the limit gets one BUFx4f.
-# The caps are the specification's.
+# Transition is repaired to 10% below the limit, hold to 5 ps and setup to 20 ps above it, for what
+# routing moves: the nets that a round changes are timed from placement estimates, and routed they
+# took setup at SS from +10 ps to -3.6 ps (B0 on run r7's database). A net that repair_design leaves
+# over the limit gets one BUFx4f. Later rounds repair what routing leaves, at most three in all. The
+# caps are the specification's.
 B0_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
-  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" B0_SLEW_MARGIN=5 B0_HOLD_MARGIN=3 B0_SETUP_MARGIN=5 \
+  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" B0_SLEW_MARGIN=10 B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=20 B0_ROUNDS=3 \
   B0_BUFFER=BUFx4f_ASAP7_75t_R B0_CHANGE_PERCENT=4 B0_SLVT_PERCENT=35 B0_HOLD_AREA_PERCENT=10
 B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
   B0_START_DB=$(B0_START_DB) B0_START_SPEF=$(B0_START_SPEF)
@@ -26,8 +28,8 @@ $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGE AND GDS
-# The incremental route runs alone, as A0's ECO does. The GDS is streamed as A0's is, with a layer
-# file whose LEF paths count from B0's folder, where its DEF is.
+# The stage routes on the machine's cores less one, as A0's ECO does. The GDS is streamed as A0's
+# is, with a layer file whose LEF paths count from B0's folder, where its DEF is.
 $(B0_DIR)/final.odb: private FLOW_THREADS := 14
 $(B0_DIR)/final.odb: $(B0_DIR)/eco_b0.hash
 	@echo "flow: eco_b0"

@@ -7,22 +7,19 @@ set -uo pipefail
 cores=${SIGNOFF_CORES:-8}
 config=${SIGNOFF_CONFIG:-signoff/kielce_ic.toml}
 flags=${SIGNOFF_FLAGS:-}
-out=build/signoff/own
+out=${SIGNOFF_OWN_DIR:-build/signoff/own}
 mkdir -p $out
 : >$out/summary.txt
 
 # OWN SCRIPTS
-# Key in signoff/pending, make target and the line that a pass prints.
-own_checks=(
-  "floorplan check-floorplan"
-  "xprop check-xprop"
-  "scan_shift check-scan-shift"
-  "targets check-targets"
-)
+# Key in signoff/pending, make target and its settings, one check a line.
+own_checks=${SIGNOFF_OWN_CHECKS:-"floorplan check-floorplan
+xprop check-xprop
+scan_shift check-scan-shift
+targets check-targets"}
 own_failed=0
-for entry in "${own_checks[@]}"; do
-  read -r key target <<<"$entry"
-  make --no-print-directory $target >$out/$key.log 2>&1
+while read -r key target settings; do
+  make --no-print-directory $target $settings </dev/null >$out/$key.log 2>&1
   status=$?
   if [ $status -eq 0 ]; then
     verdict=PASS
@@ -32,8 +29,8 @@ for entry in "${own_checks[@]}"; do
     verdict=FAIL
     own_failed=$((own_failed + 1))
   fi
-  echo "$verdict $key (make $target, exit $status, build/signoff/own/$key.log)" | tee -a $out/summary.txt
-done
+  echo "$verdict $key (make $target${settings:+ $settings}, exit $status, $out/$key.log)" | tee -a $out/summary.txt
+done <<<"$own_checks"
 
 # SIGN-OFF COMMAND
 signoff run $config -j $cores $flags 2>&1 | tee $out/signoff_run.log

@@ -353,20 +353,10 @@ proc check_changes {stage} {
   return $changed
 }
 
-# Every placed cell is locked, so that legalization moves only new and resized cells.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-
 # TRANSITION BY RESIZING
 # The driver of a net over the limit takes the cheapest larger size of its own function and
 # threshold voltage that brings the net within the limit, less a margin for rerouting, without
 # taking a net at its inputs over it.
-set slew_target [expr {$slew_limit * (100.0 - $::env(B0_SLEW_MARGIN)) / 100.0}]
 proc dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -406,199 +396,269 @@ proc larger_cells {cell} {
   return [dict keys [lsort -real -index 1 -stride 2 $found]]
 }
 
-set resized_nets 0
-foreach entry [lsort -real -decreasing -index 2 $over] {
-  lassign $entry net driver worst
-  if {[$driver is_top_level_port]} {
-    continue
+set slew_target [expr {$slew_limit * (100.0 - $::env(B0_SLEW_MARGIN)) / 100.0}]
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set buffer [lindex [get_lib_cells */$::env(B0_BUFFER)] 0]
+
+# ROUNDS
+# Each round repairs from extracted parasitics, legalizes what it changed and routes the nets of
+# the changed cells again. The nets that a round's repair creates are timed from placement
+# estimates, and routed they took setup at SS from +10.8 ps to -40.2 ps on run r7's database, so a
+# further round repairs what the one before leaves, from the new extraction.
+set spef $::env(B0_START_SPEF)
+for {set round 1} {1} {incr round} {
+  remove_fillers
+  if {$round > 1} {
+    set_dont_touch $dont_touch
+    load_parasitics $spef
+    set over [data_slews eco_b0_round$round]
   }
-  set inst [get_cells -of_objects $driver]
-  if {[dict exists $locked [[sta::sta_to_db_inst $inst] getName]]} {
-    continue
-  }
-  set original [get_property $inst ref_name]
-  set input_nets {}
-  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-    set input_net [get_nets -quiet -of_objects $pin]
-    if {$input_net ne ""} {
-      lappend input_nets [list $input_net [expr {max($slew_target, [net_slew $input_net])}]]
+
+  # Every placed cell is locked, so that legalization moves only what this round changes.
+  set round_cells [dict create]
+  set round_locked {}
+  foreach inst [$block getInsts] {
+    dict set round_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend round_locked $inst
     }
   }
-  set fixed 0
-  foreach candidate [larger_cells $original] {
-    replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
-    set fixed [expr {[net_slew $net] <= $slew_target}]
-    foreach input $input_nets {
-      if {[net_slew [lindex $input 0]] > [lindex $input 1]} {
-        set fixed 0
+  global_route -start_incremental
+
+  # TRANSITION BY RESIZING
+  set resized_nets 0
+  foreach entry [lsort -real -decreasing -index 2 $over] {
+    lassign $entry net driver worst
+    if {[$driver is_top_level_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[dict exists $locked [[sta::sta_to_db_inst $inst] getName]]} {
+      continue
+    }
+    set original [get_property $inst ref_name]
+    set input_nets {}
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      set input_net [get_nets -quiet -of_objects $pin]
+      if {$input_net ne ""} {
+        lappend input_nets [list $input_net [expr {max($slew_target, [net_slew $input_net])}]]
+      }
+    }
+    set fixed 0
+    foreach candidate [larger_cells $original] {
+      replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+      set fixed [expr {[net_slew $net] <= $slew_target}]
+      foreach input $input_nets {
+        if {[net_slew [lindex $input 0]] > [lindex $input 1]} {
+          set fixed 0
+        }
+      }
+      if {$fixed} {
+        break
       }
     }
     if {$fixed} {
-      break
+      incr resized_nets
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
     }
   }
-  if {$fixed} {
-    incr resized_nets
-  } else {
-    replace_cell $inst [lindex [get_lib_cells */$original] 0]
-  }
-}
-puts "eco_b0: $resized_nets of [llength $over] nets within [format %.1f $slew_target] ps by resizing their drivers"
-load_parasitics $::env(B0_START_SPEF)
+  puts "eco_b0: $resized_nets of [llength $over] nets within [format %.1f $slew_target] ps by resizing their drivers"
+  load_parasitics $spef
 
-# TRANSITION BY BUFFERING
-# What remains is driven by a locked cell or a port, or is too long for any size of its driver.
-# SLVT is kept for setup repair.
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
-repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN)
-
-# repair_design does not take up every net over the limit (on A0's database it left two nets of
-# about 30 um from OAI21x1 drivers, the largest size allowed). Each such net gets one buffer
-# halfway between its driver and its loads. insert_buffer crashes without a name for it.
-set dbu [$block getDbUnitsPerMicron]
-set buffer [lindex [get_lib_cells */$::env(B0_BUFFER)] 0]
-foreach entry [data_slews eco_b0_repaired] {
-  set box [[sta::sta_to_db_net [lindex $entry 0]] getTermBBox]
-  insert_buffer -net [lindex $entry 0] -buffer_cell $buffer -buffer_name eco_b0_buffer -net_name eco_b0_net \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-foreach entry [data_slews eco_b0_buffered] {
-  lassign $entry net driver worst
-  set cell port
-  if {![$driver is_top_level_port]} {
-    set cell [get_property [get_cells -of_objects $driver] ref_name]
-  }
-  puts [format "eco_b0_buffered: %.1f ps on %s, driven by %s (%s), %d pins" $worst [get_full_name $net] \
-    [get_full_name $driver] $cell [llength [net_pins $net]]]
-}
-set changed [check_changes eco_b0_buffered]
-
-# HOLD
-# The hold buffers may take what is left of the change budget. Their area cap binds far later, and
-# is checked with the budget.
-set hold_room [expr {$budget - $changed}]
-puts "eco_b0: up to $hold_room hold buffers"
-set instances [llength [$block getInsts]]
-if {[catch {repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) \
-  -max_buffer_percent [expr {100.0 * $hold_room / $instances}]} message]} {
-  stage_error "eco_b0: FAIL hold repair stopped ($message): more buffers needed than the $hold_room the budget leaves"
-}
-report_corners eco_b0_hold
-check_changes eco_b0_hold
-
-# SETUP
-# SLVT is allowed here only. The don't-use lists are set again, because they bar cells of every
-# threshold voltage. Buffers of A0 are kept, because a removed cell counts as a change too, and no
-# gate is cloned, so that no register can be.
-unset_dont_use $slvt_cells
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $sequential_cells
-repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
-  -skip_last_gasp
-report_corners eco_b0_setup
-set changed [check_changes eco_b0_setup]
-
-# Setup repair can take hold from paths that had just enough. They are repaired again, without SLVT.
-if {[sta::worst_slack -min] < 0} {
+  # TRANSITION BY BUFFERING
+  # What remains is driven by a locked cell or a port, or is too long for any size of its driver.
+  # SLVT is kept for setup repair.
   set_dont_use $slvt_cells
+  repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN)
+
+  # repair_design does not take up every net over the limit (on A0's database it left two nets of
+  # about 30 um from OAI21x1 drivers, the largest size allowed). Each such net gets one buffer
+  # halfway between its driver and its loads. insert_buffer crashes without a name for it.
+  foreach entry [data_slews eco_b0_repaired] {
+    set box [[sta::sta_to_db_net [lindex $entry 0]] getTermBBox]
+    insert_buffer -net [lindex $entry 0] -buffer_cell $buffer -buffer_name eco_b0_buffer -net_name eco_b0_net \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach entry [data_slews eco_b0_buffered] {
+    lassign $entry net driver worst
+    set cell port
+    if {![$driver is_top_level_port]} {
+      set cell [get_property [get_cells -of_objects $driver] ref_name]
+    }
+    puts [format "eco_b0_buffered: %.1f ps on %s, driven by %s (%s), %d pins" $worst [get_full_name $net] \
+      [get_full_name $driver] $cell [llength [net_pins $net]]]
+  }
+  set changed [check_changes eco_b0_buffered]
+
+  # HOLD
+  # The hold buffers may take what is left of the change budget. Their area cap binds far later, and
+  # is checked with the budget.
+  set hold_room [expr {$budget - $changed}]
+  puts "eco_b0: up to $hold_room hold buffers"
   set instances [llength [$block getInsts]]
   if {[catch {repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) \
-    -max_buffer_percent [expr {100.0 * ($budget - $changed) / $instances}]} message]} {
-    stage_error "eco_b0: FAIL hold repair after setup stopped ($message)"
+    -max_buffer_percent [expr {100.0 * $hold_room / $instances}]} message]} {
+    stage_error "eco_b0: FAIL hold repair stopped ($message): more buffers needed than the $hold_room the budget leaves"
   }
-  report_corners eco_b0_hold_again
-  check_changes eco_b0_hold_again
-}
+  report_corners eco_b0_hold
+  check_changes eco_b0_hold
 
-# LEGALIZATION
-# Only new and resized cells are placed; every other cell stays LOCKED and gets A0's status back
-# afterwards.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-  }
-}
-set_placement_padding -global -left 0 -right 0
-check_changes eco_b0_placed
+  # SETUP
+  # SLVT is allowed here only. The don't-use lists are set again, because they bar cells of every
+  # threshold voltage. Buffers of A0 are kept, because a removed cell counts as a change too, and no
+  # gate is cloned, so that no register can be.
+  unset_dont_use $slvt_cells
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use $sequential_cells
+  repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp
+  report_corners eco_b0_setup
+  set changed [check_changes eco_b0_setup]
 
-# CHANGED NETS
-# A net that reaches a new, resized or moved cell loses its detailed wires, so that the router
-# connects it again to the cell's pins as they now stand.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
+  # Setup repair can take hold from paths that had just enough. They are repaired again, without SLVT.
+  if {[sta::worst_slack -min] < 0} {
+    set_dont_use $slvt_cells
+    set instances [llength [$block getInsts]]
+    if {[catch {repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) \
+      -max_buffer_percent [expr {100.0 * ($budget - $changed) / $instances}]} message]} {
+      stage_error "eco_b0: FAIL hold repair after setup stopped ($message)"
+    }
+    report_corners eco_b0_hold_again
+    check_changes eco_b0_hold_again
   }
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+
+  # LEGALIZATION
+  # Only the cells that this round added or resized are placed. Every other cell stays LOCKED and
+  # gets its status back afterwards, A0's cells that of A0.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name] && [lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-foreach net [dict values $changed_nets] {
-  if {[dict exists $clock_nets [$net getName]]} {
-    stage_error "clock net [$net getName] reaches a changed cell"
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  detailed_placement
+  foreach inst $round_locked {
+    $inst setPlacementStatus PLACED
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
+    }
   }
-}
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -end_incremental -congestion_report_file $reports/eco_b0_congestion.rpt
-puts "eco_b0: [dict size $changed_nets] nets routed again"
+  set_placement_padding -global -left 0 -right 0
+  check_changes eco_b0_placed
 
-# DETAILED ROUTE
-set stage eco_b0
-source [file dirname [info script]]/eco_route.tcl
+  # CHANGED NETS
+  # A net that reaches a cell that this round added, resized or moved loses its wires and gets new
+  # guides from global routing. None of them may be a clock net.
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER} || ([dict exists $round_cells $name]
+      && [dict get $round_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[dict exists $clock_nets [$net getName]]} {
+          stage_error "clock net [$net getName] reaches a changed cell"
+        }
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_b0_congestion.rpt
+  puts "eco_b0: round $round, [dict size $changed_nets] nets reach changed cells"
 
-# LOCKED OBJECTS AFTER ROUTING
-foreach inst [dict values $locked] {
-  if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    stage_error "locked cell [$inst getName] changed"
+  # DETAILED ROUTE
+  # Incremental, with the nets of the routing markers routed again between attempts. The clock nets
+  # are never among them.
+  set stage eco_b0
+  set eco_route_mode incremental
+  set eco_route_keep $clock_nets
+  source [file dirname [info script]]/eco_route.tcl
+  if {$violations > 0} {
+    stage_error "eco_b0: $violations routing violations left in round $round"
+  }
+
+  # LOCKED OBJECTS AFTER ROUTING
+  foreach inst [dict values $locked] {
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      stage_error "locked cell [$inst getName] changed"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes [[$bpin getBBox] ll] [[$bpin getBBox] ur]
+    }
+    if {$boxes ne [dict get $pin_boxes [$bterm getName]]} {
+      stage_error "pin [$bterm getName] changed"
+    }
+  }
+  set rerouted 0
+  dict for {name net} $clock_nets {
+    if {[wire_signature $net] ne [dict get $clock_wires $name]} {
+      incr rerouted
+      puts "eco_b0: clock net $name has new wires"
+    }
+  }
+  puts "eco_b0: [dict size $locked] locked cells and [llength [$block getBTerms]] pins unchanged;\
+ $rerouted of [dict size $clock_nets] clock nets rerouted"
+  unset_dont_touch $dont_touch
+
+  # FILL AND EXTRACTION
+  set stage final
+  source [file dirname [info script]]/fill_extract.tcl
+  set spef $::env(FLOW_DIR)/final.spef
+
+  # MISSES
+  set misses {}
+  foreach scene $::corners {
+    foreach check {max min} {
+      set slack [sta::worst_slack -scene $scene -$check]
+      if {$slack < 0} {
+        lappend misses [format "%s %s slack %.1f ps" $scene [dict get {max setup min hold} $check] $slack]
+      }
+    }
+  }
+  set over [data_slews eco_b0_round${round}_routed]
+  if {[llength $over] > 0} {
+    lappend misses "[llength $over] data nets over [format %.1f $slew_limit] ps"
+  }
+  if {[llength $misses] == 0} {
+    puts "eco_b0: no miss after round $round"
+    break
+  }
+  puts "eco_b0: after round $round: [join $misses {; }]"
+  if {$round >= $::env(B0_ROUNDS)} {
+    puts "eco_b0: misses left after the last round, $round"
+    break
   }
 }
+
+# VIEWS
 foreach bterm [$block getBTerms] {
-  set boxes {}
   foreach bpin [$bterm getBPins] previous [dict get $pin_status [$bterm getName]] {
-    lappend boxes [[$bpin getBBox] ll] [[$bpin getBBox] ur]
     $bpin setPlacementStatus $previous
   }
-  if {$boxes ne [dict get $pin_boxes [$bterm getName]]} {
-    stage_error "pin [$bterm getName] changed"
-  }
 }
-set rerouted 0
-dict for {name net} $clock_nets {
-  if {[wire_signature $net] ne [dict get $clock_wires $name]} {
-    incr rerouted
-    puts "eco_b0: clock net $name has new wires"
-  }
-}
-puts "eco_b0: [dict size $locked] locked cells and [llength [$block getBTerms]] pins unchanged;\
- $rerouted of [dict size $clock_nets] clock nets rerouted"
-unset_dont_touch $dont_touch
-
-# FILL, EXTRACTION AND VIEWS
-set stage final
-source [file dirname [info script]]/fill_extract.tcl
+write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
@@ -612,4 +672,4 @@ write_verilog -remove_cells $physical_only $::env(FLOW_DIR)/final.v
 
 # B0 FIGURES
 data_slews eco_b0_after
-set changed [check_changes eco_b0_after]
+check_changes eco_b0_after
