@@ -61,7 +61,8 @@ CTS_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CLOCK_WIRE_
   GATE_GROUP_SIZE=64 REGISTER_GROUP_SIZE=24 GROUP_SPAN=$(GROUP_SPAN) GROUP_BUFFER=BUFx4_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_CLUSTER_SIZE=16 \
   CTS_CLUSTER_DIAMETER=30 CLOCK_SLEW_LIMIT=55 SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
-  DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14 BALANCE_PERCENTILE=80 CELL_PAD=$(CELL_PAD) $(HOLD_SETTINGS)
+  CLOCK_INPUT_BUFFER=BUFx6f_ASAP7_75t_R DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14 BALANCE_PERCENTILE=80 \
+  CELL_PAD=$(CELL_PAD) $(HOLD_SETTINGS)
 
 # ROUTING
 # With the stock reduction of 0.25 on every layer, global routing left 300 overflows, all on the
@@ -161,6 +162,10 @@ $(FLOW_DIR)/route.odb: private FLOW_THREADS := 14
 $(eval $(call flow_hash,route,$(FLOW_DIR)/groute.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ROUTE_SETTINGS)))
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_openroad,route,$(ROUTE_SETTINGS))
+
+# Each SPEF is written with its stage's database.
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb ;
+$(FLOW_DIR)/eco.spef: $(FLOW_DIR)/eco.odb ;
 
 $(FLOW_DIR)/eco.odb: private FLOW_THREADS := 14
 $(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))

@@ -416,6 +416,47 @@ if {$timing_error ne ""} {
       [expr {[dict get $ring_means fast] * 1e12}] $parasitics]
 }
 
+# CLOCK NET TRANSITION
+# Every pin of every clock net, from the clock ports to the clock pins of registers, gates and
+# macros, at both corners. The constraints hold clock paths to 100 ps with -clock_path, but the
+# timer judges the net from a clock port to the first buffer by the data limit alone.
+if {$timing_error ne ""} {
+  verdict clock_net_slew 0 "-" "<= 100 ps at SS and FF" "not measured, $timing_error"
+} else {
+  set worst 0.0
+  set worst_pin none
+  set worst_scene none
+  set clock_pins 0
+  foreach net [sta::find_all_clk_nets] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      fail "clock net [$net getName] is unknown to the timer"
+    }
+    set pins [get_pins -quiet -of_objects $sta_net]
+    foreach port [get_ports -quiet -of_objects $sta_net] {
+      lappend pins [sta::get_port_pin_error pin $port]
+    }
+    foreach pin $pins {
+      incr clock_pins
+      foreach vertex [$pin vertices] {
+        foreach scene {slow fast} {
+          foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3]
+            if {$slew > $worst} {
+              set worst $slew
+              set worst_pin [get_full_name $pin]
+              set worst_scene [dict get {slow SS fast FF} $scene]
+            }
+          }
+        }
+      }
+    }
+  }
+  verdict clock_net_slew [expr {$clock_pins > 0 && $worst <= 100.0}] [format "%.1f ps" $worst] "<= 100 ps at SS and FF" \
+    [format "%d pins on %d clock nets, worst at %s (%s), %s" $clock_pins [llength [sta::find_all_clk_nets]] \
+      $worst_pin $worst_scene $parasitics]
+}
+
 # TABLE
 puts ""
 puts [format "%-20s %-10s %-24s %-7s %s" target measured limit verdict detail]

@@ -29,9 +29,11 @@ check-targets:
 	  [ $$status -eq 0 ] || echo "FAIL targets: openroad exit status $$status"; \
 	  [ $$status -eq 0 ] && grep -q '^check_targets: all [0-9]* targets met' $(CHECKS_DIR)/check_targets.log
 
-# TARGETS CHECK ON A BAD INPUT
+# TARGETS CHECK ON BAD INPUTS
 # One port register of the clock tree database gets a chain of delay buffers in front of its clock
-# pin. The check must then fail its clock skew target and name that register.
+# pin. The check must then fail its clock skew target and name that register. In a second copy the
+# clk port drives the tree without its input buffer, and the check must fail its clock-net
+# transition target on the clk net.
 TARGETS_FAULT_DB ?= $(CHECKS_ROOT)/build/flow/cts.odb
 TARGETS_FAULT_DIR = $(CHECKS_DIR)/targets_fault
 
@@ -54,6 +56,19 @@ check-targets-fault:
 	  grep -q '^check_targets: [0-9]* of [0-9]* targets missed' $(TARGETS_FAULT_DIR)/check_targets.log \
 	    || { echo "TARGETS FAULT CHECK FAIL: no final count of missed targets"; exit 1; }; \
 	  echo "TARGETS FAULT CHECK PASS: clk_port_skew fails on $$register"
+	@env TARGETS_GOOD_DB=$(abspath $(TARGETS_FAULT_DB)) TARGETS_BAD_DB=$(TARGETS_FAULT_DIR)/no_clock_input_buffer.odb \
+	  timeout $(CHECKS_TIME_LIMIT) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
+	  $(CHECKS_ROOT)/tests/cases/targets/remove_clock_input_buffer.tcl >$(TARGETS_FAULT_DIR)/generate_input.log 2>&1 \
+	  || { cat $(TARGETS_FAULT_DIR)/generate_input.log; echo "TARGETS FAULT CHECK FAIL: bad input without the clock input buffer not generated"; exit 1; }
+	@grep '^removed clock input buffer' $(TARGETS_FAULT_DIR)/generate_input.log
+	@status=0; env TARGETS_DB=$(TARGETS_FAULT_DIR)/no_clock_input_buffer.odb TARGETS_SPEF= $(TARGETS_ENV) \
+	  timeout $(CHECKS_TIME_LIMIT) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
+	  $(CHECKS_ROOT)/scripts/check_targets.tcl >$(TARGETS_FAULT_DIR)/check_targets_input.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|check_targets)' $(TARGETS_FAULT_DIR)/check_targets_input.log; \
+	  [ $$status -eq 1 ] || { echo "TARGETS FAULT CHECK FAIL: exit status $$status, expected 1"; exit 1; }; \
+	  grep '^FAIL clock_net_slew: ' $(TARGETS_FAULT_DIR)/check_targets_input.log | grep -qE 'worst at (clk|clkbuf_[^ ]*/A) ' \
+	    || { echo "TARGETS FAULT CHECK FAIL: clock_net_slew does not fail on the clk port net"; exit 1; }; \
+	  echo "TARGETS FAULT CHECK PASS: clock_net_slew fails on the clk port net without its input buffer"
 
 # FOUR-STATE CHECK ON A BAD INPUT
 # Two copies of the RTL. In the first the L2 A output register takes an unknown value in reset, and

@@ -170,6 +170,30 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets \
   -apply_ndr none
 
+# CLOCK INPUT BUFFERS
+# The constraints drive every input, clk and ring_clk too, from a BUFx2. With that driver the wire
+# from the clk pin to the root buffer reached 125 ps at SS (run r7), over the 100 ps that clock nets
+# are allowed. Each clock pin therefore gets a buffer of its own beside it, which drives the wire to
+# the tree.
+set input_buffer [[ord::get_db] findMaster $::env(CLOCK_INPUT_BUFFER)]
+foreach clock_port {clk ring_clk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set name "${clock_port}_input"
+  set buffer [odb::dbInst_create $block $input_buffer $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # LEAF SPLITS
 # Some leaf nets still reach across a band or a channel, with clock-pin slews near 100 ps. The
 # driver of such a net gets a copy that takes the half of its loads further away, placed halfway
