@@ -2,7 +2,7 @@ Kielce-IC integration notes
 ===========================
 
 ``kielce_ic`` is the 64 KB four-way level-one instruction cache of one core. It
-is a single flat ASAP7 block of 195.156 by 309.690 um with 24 SRAM macros and
+is a single flat ASAP7 block of 195.372 by 309.960 um with 24 SRAM macros and
 about 41,000 cells, clocked at 850 MHz. The ports and the rules seen at them are
 in the Kielce-IC interface specification. These notes give what the chip needs
 to place, connect, power and time the block.
@@ -78,6 +78,23 @@ and exceptions are written out, so any SDC reader can use them with the block's
 netlist. They carry ``set_propagated_clock`` on both clocks. Times are in ps and
 capacitances in fF, the units of the ASAP7 libraries.
 
+Revisions
+~~~~~~~~~
+
+Both revisions are delivered. B0 is A0 with an ECO that meets a hold
+uncertainty of 10 ps (A0: 5 ps) and a transition limit of 120 ps on data nets
+(A0: 160 ps). Its outline, pins, pin order, macros, flops and clock trees are
+A0's, and its netlist is equivalent to A0's. It differs in the buffers and
+sizes that the ECO adds or changes, at most 4% of A0's cells, and so in its
+parasitics and timing models. The Kielce-IC specification, section B0, gives
+the conditions and the plan.
+
+``make views-b0`` writes B0's views into ``build/b0/views/`` from B0's database
+and constraints, under the same names as A0's. The abstract and pin order of
+the two revisions are the same, so the chip's floorplan and pin assignment
+serve both. The timing models, netlist, parasitics and GDS must be taken from
+the revision that is built, and the B0 constraints carry B0's limits.
+
 Pins
 ----
 
@@ -129,6 +146,10 @@ both          10           West,  Scan shift, both clocks from one source,
                            east   ``scan_en`` at 1.
 ============  ===========  =====  ============================================
 
+Each clock pin drives the input of one ``BUFx6f`` placed beside it, and
+nothing else. The block's constraints take a ``BUFx2`` as the chip's driver of
+every input, clocks included.
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
 synchronized by two flops in its own domain. Both clocks must run during reset,
 and at power-up both resets must be applied. While a domain is in reset, no
@@ -154,6 +175,18 @@ A ring reset alone (``ring_rst_n``):
   arrive. A change of the way mask then clears the lines of the changed ways.
 
 The exact cycles are in the interface specification, section Resets.
+
+Scan enable
+-----------
+
+``scan_en`` is constant in both timed modes and changes only between patterns.
+It reaches the SE pin of every scan flop and clock gate through a buffer tree,
+and its settle budget is 2 ns at SS from the pin, clock latency left out. In
+run r8's final database the last SE pin saw a change 1,349 ps after the pin
+(``u_output.u_data_gate.u_cell_split15``), so the tester must wait at least
+2 ns after it changes ``scan_en`` before the next shift or capture edge. The
+block's sign-off holds ``scan_en`` by case analysis in each mode and does not
+time it.
 
 Port budgets
 ------------

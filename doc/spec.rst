@@ -712,6 +712,11 @@ Setup uncertainty is 35 ps and hold uncertainty 5 ps (10 ps for B0). Clock nets
 have a 100 ps transition limit, and register clock pins a 60 ps slew at the
 typical corner.
 
+Each clock pin drives one ``BUFx6f`` placed beside it, and that buffer drives
+the wire to the root of the tree. The constraints take a ``BUFx2`` as the chip's
+driver of every input, and with it the bare wire from the ``clk`` pin to the
+root buffer reached 126 ps at SS (run r8).
+
 CTS builds the core tree over the registers and clock gates, and its own tree
 for the 24 SRAM clock pins. After CTS we take the SRAM pins off that tree and
 join them to the register tree at points of matching insertion delay, so that
@@ -1077,6 +1082,101 @@ Placement replaced these estimates:
 
 Hold at FF is short on the input ports, whose external minimum is 0 ps, and on
 the scan paths. Hold buffers must stay under 10% of cell area.
+
+B0
+--
+
+B0 raises the hold uncertainty from 5 to 10 ps and lowers the transition limit
+of data nets from 160 to 120 ps, while clock nets keep 100 ps. A0 ships without
+these limits and both revisions are delivered. B0 is a scripted ECO on A0's
+final database, under these conditions:
+
+- The macros, the block pins, every flop and latch, and every cell and net of
+  both clock trees (buffers, inverters and clock gates) keep their place and
+  size.
+- At most 4% of the base is added, resized or moved. The base is A0's standard
+  cells and macros. Taps, decaps and fill are left out, because the ECO removes
+  the fill and places it again.
+- Setup closes in both modes at SS, and hold at SS and FF with 10 ps of
+  uncertainty.
+- SLVT stays at most 35% of the cells, and hold buffers under 10% of the cell
+  area.
+- B0 is equivalent to A0's final netlist.
+
+A0 under B0's limits
+~~~~~~~~~~~~~~~~~~~~
+
+We timed A0's final database of run r8 with B0's constraints and the ECO
+stage's extracted parasitics (``make b0-survey``), one corner and mode a
+session. The same extraction serves both corners, as in sign-off.
+
+======  =====  =========  ========  ==============  =================  ===============
+Corner  Mode   Setup WNS  Hold WNS  Hold endpoints  Worst data         Data nets over
+               (ps)       (ps)      below 0 ps      transition (ps)    120 ps
+======  =====  =========  ========  ==============  =================  ===============
+SS      func   +11.7      +23.2     0               129.2              155
+SS      shift  +1,126.0   +23.2     0               129.2              155
+FF      func   +228.3     +5.8      0               122.0              1
+FF      shift  +1,149.8   +5.8      0               122.0              1
+======  =====  =========  ========  ==============  =================  ===============
+
+Hold needs no repair: at FF 38 endpoints in the functional mode and 40 in
+shift lie between 5 and 10 ps, none below. The transition misses are a slow
+corner matter. Of the 155 nets at SS, by what a fix would take:
+
+==================  ====  =========  ==============  ==================
+Class               Nets  Instances  Setup-critical  Routed length (um)
+==================  ====  =========  ==============  ==================
+Driver resized      118   118        10              30 to 153
+Locked driver       26    26         0               23 to 103
+Largest size        11    11         0               30 to 78
+Long net            0     0          0               none
+High fanout         0     0          0               none
+==================  ====  =========  ==============  ==================
+
+A net is setup-critical when the worst setup slack through its driver is below
+50 ps. A locked driver is a flop, which B0 may not resize, so its net gets a
+buffer beside it; a driver at its largest allowed size gets one too. By unit,
+u_line_state holds 40 of the nets, u_way_select 36 and u_miss_unit 27.
+
+The base is 60,801 instances (42,332 logic cells, 6,384 flops, 569 clock
+gates, 3,477 clock-tree cells, 7,755 hold buffers, 260 ties and 24 macros), so
+the budget is 2,432 changes. The count above needs about 155. SLVT is at 7.55%
+of the cells and hold buffers at 6.87% of the cell area.
+
+ECO plan
+~~~~~~~~
+
+The ECO stage (``make flow-b0``) works in this order:
+
+1. Lock. The script finds by query, and fixes for the legalizer, the macros,
+   the block pins, every flop and latch, and every cell of both clock trees,
+   traced from ``clk`` and ``ring_clk`` through buffers, inverters and clock
+   gates. The tree cells and clock nets are don't-touch, and the sequential
+   masters are don't-use, so that nothing swaps a flop.
+2. Transition by resizing. The driver of a net over the limit takes the
+   smallest larger size of its own function and threshold voltage that brings
+   the net 10% under the limit without taking its own input nets over it.
+3. Transition by buffering. What resizing cannot mend (a locked driver, a
+   driver at its largest size, a long or wide net) gets buffers from
+   ``repair_design``, without SLVT.
+4. Hold at SS and FF with 10 ps, to 5 ps above it, under what is left of the
+   budget.
+5. Setup in both modes, to 20 ps above 0, by sizing with SLVT allowed in this
+   step only, without removing A0's buffers or cloning gates. Hold is repaired
+   again if setup repair took any.
+
+After every step the script counts the instances added, resized and moved
+against the budget, the SLVT share and the hold-buffer area, and stops with a
+message that names the budget before it writes any database. Only new and
+resized cells are legalized, with every other cell locked. Only the nets of
+the changed cells lose their wires, and they are routed again incrementally.
+Where the router leaves violations, the nets that its markers name are routed
+again, never a clock net. Fill and extraction follow. The nets that a round
+changes are timed from placement estimates, so a second and at most a third
+round repairs what routing leaves, from the new extraction. B0's database,
+SPEF, netlist and GDS go to B0's own build folder, and A0's database is only
+read.
 
 Verification
 ------------

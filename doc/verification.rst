@@ -228,18 +228,26 @@ flow.
      - ``FAIL macro_u_tag_way0.u_macro: orientation MX, planned R0`` and no
        other failure
    * - ``make check-targets``
-     - SLVT share, hold-buffer area, clock-gated flops, and the clock arrival
+     - SLVT share, hold-buffer area, clock-gated flops, the clock arrival
        at the port registers (within 30 ps of the mean at SS and FF, mean
-       insertion delay at most 500 ps at SS) of a database with its SPEF.
+       insertion delay at most 500 ps at SS) and the transition of every pin
+       of every clock net (at most 100 ps at SS and FF) of a database with
+       its SPEF.
      - ``make check-targets-fault``: clock-tree database with eight buffers
-       in front of the clock pin of the ``fq_valid`` register
+       in front of the clock pin of the ``fq_valid`` register; and a copy
+       without the ``clk`` input buffer
      - ``FAIL clk_port_skew: 183.9 ps (limit <= 30 ps at SS and FF)``, naming
-       that register
+       that register; ``FAIL clock_net_slew`` on the ``clk`` port net
 
 On the good inputs all four pass: the four-state run sees no unknown output
 in 312 core cycles after release and no checked register off its reset value, the shift checks 31,920 bits through chains
 of 798 flops (797 on chain 7), the floorplan check passes all its items, and
 the targets check passes its six targets on the clock-tree database of run c1.
+The seventh target, the clock-net transition, fails on the final databases of
+runs r7 and r8 (125.3 and 126.2 ps at ``clkbuf_0_clk/A``), which have no clock
+input buffer, and that is the failure that it was written for. Its bad input
+without the ``clk`` input buffer needs a database that has one, so it has not
+been run yet.
 Each check also fails when its input or a tool is missing, with a message
 that names the missing file or tool and a nonzero exit.
 

@@ -151,3 +151,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing and after the ECO
      - 31,904
      - `r7 <r7_clean_rebuild.rst>`_
+   * - r8
+     - abe3845 (frozen), flow of 8fe4e99
+     - sign-off; clock root net over 100 ps found after it
+     - +11.7 (SS, extracted, after the ECO)
+     - 0
+     - +8.3 (FF, extracted, after the ECO)
+     - 0 at global route
+     - 0 after detailed routing and after both ECO rounds
+     - 31,904
+     - `r8 <r8_clean_rebuild.rst>`_, `setup paths <r8_setup_paths.rst>`_
