@@ -39,10 +39,12 @@ scan_shift_b0 check-scan-shift SCAN_NETLIST=build/b0/final.v
 endef
 export B0_OWN_CHECKS
 
-signoff: flow-finish views flow-b0 views-b0
+# A0 is signed off before the B0 ECO starts, so that A0's verdict does not wait on B0's stages.
+signoff: flow-finish views
 	@status=0; \
 	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh || status=1; \
+	  $(MAKE) --no-print-directory flow-b0 views-b0 || status=1; \
 	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	    SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh || status=1; \
 	  exit $$status
