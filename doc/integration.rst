@@ -182,7 +182,7 @@ Scan enable
 ``scan_en`` is constant in both timed modes and changes only between patterns.
 It reaches the SE pin of every scan flop and clock gate through a buffer tree,
 and its settle budget is 2 ns at SS from the pin, clock latency left out. In
-run r8's final database the last SE pin saw a change 1,349 ps after the pin
+run r9's final database the last SE pin saw a change 1,302 ps after the pin
 (``u_output.u_data_gate.u_cell_split15``), so the tester must wait at least
 2 ns after it changes ``scan_en`` before the next shift or capture edge. The
 block's sign-off holds ``scan_en`` by case analysis in each mode and does not

@@ -245,9 +245,10 @@ of 798 flops (797 on chain 7), the floorplan check passes all its items, and
 the targets check passes its six targets on the clock-tree database of run c1.
 The seventh target, the clock-net transition, fails on the final databases of
 runs r7 and r8 (125.3 and 126.2 ps at ``clkbuf_0_clk/A``), which have no clock
-input buffer, and that is the failure that it was written for. Its bad input
-without the ``clk`` input buffer needs a database that has one, so it has not
-been run yet.
+input buffer, and that is the failure that it was written for. On run r9's
+final database, which has the input buffers, it passes at 84.3 ps, and on its
+bad input, run r9's clock-tree database without the ``clk`` input buffer, it
+fails at 153.3 ps on ``clkbuf_0_clk/A``.
 Each check also fails when its input or a tool is missing, with a message
 that names the missing file or tool and a nonzero exit.
 

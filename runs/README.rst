@@ -161,3 +161,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing and after both ECO rounds
      - 31,904
      - `r8 <r8_clean_rebuild.rst>`_, `setup paths <r8_setup_paths.rst>`_
+   * - r9
+     - abe3845 (frozen), flow of aad0b0e
+     - A0 sign-off passed; B0 not run
+     - +7.5 (SS, sign-off)
+     - 0
+     - +11.2 (FF, sign-off)
+     - 0 at global route
+     - 0 after detailed routing and after three ECO rounds
+     - 31,904
+     - `r9 <r9_clean_rebuild.rst>`_

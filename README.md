@@ -20,21 +20,21 @@ the 195.4 by 310.0 um die.
 
 The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze. Flow and sign-off figures come from run r8
-([record](runs/r8_clean_rebuild.rst)): a fresh clone of commit 8fe4e99 with
-build/ linked to an empty folder, and `make signoff`. The command gave
-`SIGNOFF PASS kielce_ic: 29 passed`, with frozen, antenna, rebuilt, levels and
-faults not applicable, and its record check passed against
-[runs/signoff.csv](runs/signoff.csv); the four own scripts of that commit
-passed too.
+specification's section RTL freeze. Revision A0 is **signed off** from run r9
+([record](runs/r9_clean_rebuild.rst)): a fresh clone of commit aad0b0e with
+build/ linked to an empty folder and `make signoff`, which built every A0
+stage and the views. The command gave `SIGNOFF PASS kielce_ic: 29 passed`, with
+frozen, antenna, rebuilt, levels and faults not applicable, its record check
+passed against [runs/signoff.csv](runs/signoff.csv), and the four own scripts
+passed. In that commit the recipe ran the B0 ECO ahead of A0's sign-off; the
+B0 stage was stopped and A0's sign-off run by the recipe's own first command on
+the same build. Commit 5d8c5fd puts A0's sign-off first.
 
-Revision A0 is **not yet signed off**: after run r8, the targets script was
-extended to every pin of every clock net, and it fails on run r8's database.
-The wire from the `clk` pin to the root buffer reaches 126.2 ps at SS against
-the 100 ps allowed on clock nets, because the constraints drive the pin from a
-`BUFx2` and the timer judges that one net by the data limit (160 ps). Commit
-aad0b0e puts a `BUFx6f` beside each clock pin, and run r9, a clean rebuild of
-that commit through A0 and B0, is running. The miss stands in signoff/pending.
+Run r8 (commit 8fe4e99, [record](runs/r8_clean_rebuild.rst)) passed the
+command too, but the wire from the `clk` pin to the root buffer was 126.2 ps
+against the 100 ps allowed on clock nets, which only the extended targets
+script saw. Run r9 adds a `BUFx6f` beside each clock pin: 84.3 ps worst on any
+clock-net pin. signoff/pending is empty.
 
 Closed:
 - Specification, interface, design review table, verification notes, protocol
@@ -62,24 +62,21 @@ Closed:
   group ([record](runs/r8_setup_paths.rst)), and A0 timed under B0's limits
   with the B0 ECO plan (specification, section B0).
 - CI (`make ci`) passes on a clean clone of commit b51c99d: 6 of 6 steps,
-  32 minutes with a rebuild running beside it.
+  32 minutes with a rebuild running beside it. Later commits change the
+  sign-off recipe, records and documents only.
 - Own checks: scan shift through all 8 chains, four-state reset check, SLVT
   share, hold-buffer share, clock-gated share, port-register skew, insertion
   delay and clock-net transition, floorplan and scan targets, each seen to fail
   on a bad input. `make signoff` runs them with the sign-off command.
 
-Changed since run r8, not yet through a whole sign-off run:
-- The clock input buffers and the clock-net transition target (commit
-  aad0b0e); the target's second bad input, a copy without the `clk` input
-  buffer, has not been run, because no database with the buffer exists yet.
-- `make signoff` now builds B0 after A0 and signs off both. The B0 ECO stage
+Changed since run r9, not yet through a whole sign-off run:
+- `make signoff` signs off A0 and then builds and signs off B0. The B0 ECO stage
   (`make flow-b0`) was run only on run r7's final database, where two rounds
   left setup at -3.6 ps at SS and two data nets over 120 ps with 1,550 changed
   instances (2.57% of 60,367); it now repairs setup to +20 ps and runs up to
   three rounds.
 
 Open:
-- A0: the clock-net transition above, until run r9 passes.
 - B0: the ECO on A0's final database, its sign-off, the hand-off views of both
   revisions, the committed text views and the release.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
@@ -92,23 +89,23 @@ Open:
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +11.7 ps at SS, +175.0 ps at TT, +228.3 ps at FF (sign-off, extracted) | run r8 |
-| Hold | 5 ps uncertainty at SS and FF | +28.2 ps at SS, +16.0 ps at TT, +10.8 ps at FF in both modes (sign-off) | run r8 |
-| Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sign-off sdc, constrained and slack checks pass | run r8 |
-| Max transition, data | 160 ps | electrical check passes at SS, TT, FF in both modes (109 pins over before the ECO, 0 after) | run r8 |
-| Max transition, clock | 100 ps | **126.2 ps** at SS on the wire from the clk pin to the root buffer; 40.1 ps at the register clock pins (flow extraction) | run r8, targets script |
-| Clock at port registers | within 30 ps of the mean, insertion delay at most 500 ps | 20.9 ps at SS, 18.5 ps at FF; mean insertion 435.5 ps at SS (extracted) | run r8 |
-| SLVT share | at most 35% of cells | 7.55% | run r8 |
-| Hold buffers | under 10% of cell area | 6.87% | run r8 |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +7.5 ps at SS, +180.7 ps at TT, +230.4 ps at FF (sign-off, extracted) | run r9 |
+| Hold | 5 ps uncertainty at SS and FF | +28.9 ps at SS, +16.9 ps at TT, +11.2 ps at FF in both modes (sign-off) | run r9 |
+| Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sign-off sdc, constrained and slack checks pass | run r9 |
+| Max transition, data | 160 ps | electrical check passes at SS, TT, FF in both modes (109 pins over before the ECO, 0 after) | run r9 |
+| Max transition, clock | 100 ps | 84.3 ps worst on any clock-net pin at SS (126.2 ps on the clk root wire in run r8, before the input buffers); 32.4 ps at the sinks (sign-off) | run r9, targets script |
+| Clock at port registers | within 30 ps of the mean, insertion delay at most 500 ps | 23.0 ps at SS, 16.6 ps at FF; mean insertion 421.8 ps at SS (extracted) | run r9 |
+| SLVT share | at most 35% of cells | 7.51% | run r9 |
+| Hold buffers | under 10% of cell area | 6.85% | run r9 |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | floorplan of abe3845 |
-| Routing layers | signals on M1 to M7 | M2 to M7; no overflow; 0 router and 0 DRC violations | run r8 |
-| Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.98% on VSS, static | run r8 |
-| Power | workload at TT | 134.5 mW, 123.2 mW of it in the SRAMs | run r8 |
-| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, lockup latch before the ring flops; shift simulated through every chain; scan_en settles in 1,349 ps of its 2 ns | run r8 |
-| Clock gating | throughout | 91.8% of 6,383 flops behind 569 clock gates (345 at synthesis) | run r8 |
+| Routing layers | signals on M1 to M7 | M2 to M7; no overflow; 0 router and 0 DRC violations | run r9 |
+| Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS, static | run r9 |
+| Power | workload at TT | 134.6 mW, 123.2 mW of it in the SRAMs | run r9 |
+| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, lockup latch before the ring flops; shift simulated through every chain; scan_en settles in 1,302 ps of its 2 ns | run r9 |
+| Clock gating | throughout | 91.8% of 6,383 flops behind 569 clock gates (345 at synthesis) | run r9 |
 | Throughput | one block per cycle on hits, 16 fills outstanding | 1000 blocks per kcycle with 24 fills outstanding | testbench workload |
 | Latency | grant sector and redirected hit within 5 cycles | asserted in every testbench run; all pass | testbench |
-| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at MISS_ENTRIES 24 at synthesis; 60,777 standard cells in the final database after the tree, repair and hold buffers | synthesis of abe3845, run r8 |
+| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at MISS_ENTRIES 24 at synthesis; 60,779 standard cells in the final database after the tree, repair and hold buffers | synthesis of abe3845, run r9 |
 
 ## Building and testing
 
