@@ -1106,30 +1106,30 @@ final database, under these conditions:
 A0 under B0's limits
 ~~~~~~~~~~~~~~~~~~~~
 
-We timed A0's final database of run r8 with B0's constraints and the ECO
-stage's extracted parasitics (``make b0-survey``), one corner and mode a
-session. The same extraction serves both corners, as in sign-off.
+We timed A0's signed-off final database of run r9 with B0's constraints and
+the ECO stage's extracted parasitics (``make b0-survey``), one corner and mode
+a session. The same extraction serves both corners, as in sign-off.
 
 ======  =====  =========  ========  ==============  =================  ===============
 Corner  Mode   Setup WNS  Hold WNS  Hold endpoints  Worst data         Data nets over
                (ps)       (ps)      below 0 ps      transition (ps)    120 ps
 ======  =====  =========  ========  ==============  =================  ===============
-SS      func   +11.7      +23.2     0               129.2              155
-SS      shift  +1,126.0   +23.2     0               129.2              155
-FF      func   +228.3     +5.8      0               122.0              1
-FF      shift  +1,149.8   +5.8      0               122.0              1
+SS      func   +7.5       +23.9     0               128.0              145
+SS      shift  +1,125.1   +23.9     0               128.0              145
+FF      func   +230.4     +6.2      0               119.7              0
+FF      shift  +1,149.2   +6.2      0               119.7              0
 ======  =====  =========  ========  ==============  =================  ===============
 
-Hold needs no repair: at FF 38 endpoints in the functional mode and 40 in
+Hold needs no repair: at FF 38 endpoints in the functional mode and 39 in
 shift lie between 5 and 10 ps, none below. The transition misses are a slow
-corner matter. Of the 155 nets at SS, by what a fix would take:
+corner matter. Of the 145 nets at SS, by what a fix would take:
 
 ==================  ====  =========  ==============  ==================
 Class               Nets  Instances  Setup-critical  Routed length (um)
 ==================  ====  =========  ==============  ==================
-Driver resized      118   118        10              30 to 153
-Locked driver       26    26         0               23 to 103
-Largest size        11    11         0               30 to 78
+Driver resized      105   105        11              26 to 120
+Locked driver       24    24         0               27 to 107
+Largest size        16    16         0               27 to 83
 Long net            0     0          0               none
 High fanout         0     0          0               none
 ==================  ====  =========  ==============  ==================
@@ -1137,12 +1137,17 @@ High fanout         0     0          0               none
 A net is setup-critical when the worst setup slack through its driver is below
 50 ps. A locked driver is a flop, which B0 may not resize, so its net gets a
 buffer beside it; a driver at its largest allowed size gets one too. By unit,
-u_line_state holds 40 of the nets, u_way_select 36 and u_miss_unit 27.
+u_line_state holds 34 of the nets, u_way_select 33 and u_miss_unit 22. Run
+r8's database, before the clock input buffers, gave 155 nets and the same
+classes.
 
-The base is 60,801 instances (42,332 logic cells, 6,384 flops, 569 clock
-gates, 3,477 clock-tree cells, 7,755 hold buffers, 260 ties and 24 macros), so
-the budget is 2,432 changes. The count above needs about 155. SLVT is at 7.55%
-of the cells and hold buffers at 6.87% of the cell area.
+The base is 60,803 instances (42,350 logic cells, 6,384 flops, 569 clock
+gates, 3,479 clock-tree cells, 7,737 hold buffers, 260 ties and 24 macros), so
+the budget is 2,432 changes. The count above needs about 145. SLVT is at 7.51%
+of the cells and hold buffers at 6.85% of the cell area. The ECO's own repair
+adds more than this count, because it aims 10% under the limit and 20 ps above
+setup, and repeats after routing: on run r7's database it changed 1,550
+instances (2.57%).
 
 ECO plan
 ~~~~~~~~
