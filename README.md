@@ -61,9 +61,8 @@ Closed:
 - The 20 worst setup paths at SS after the ECO, grouped with what limits each
   group ([record](runs/r8_setup_paths.rst)), and A0 timed under B0's limits
   with the B0 ECO plan (specification, section B0).
-- CI (`make ci`) passes on a clean clone of commit b51c99d: 6 of 6 steps,
-  32 minutes with a rebuild running beside it. Later commits change the
-  sign-off recipe, records and documents only.
+- CI (`make ci`) passes on a clean clone of commit 30ee5f9: 6 of 6 steps,
+  19 minutes. The later commit changes the specification only.
 - Own checks: scan shift through all 8 chains, four-state reset check, SLVT
   share, hold-buffer share, clock-gated share, port-register skew, insertion
   delay and clock-net transition, floorplan and scan targets, each seen to fail
