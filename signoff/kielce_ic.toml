@@ -29,3 +29,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain wiring and the lockup latch are added after global placement; the functional mode holds scan_en at 0"
+
+# COMMITTED VIEWS
+# views/a0 holds the small text views that make views-text copies from build/views. Each must equal
+# the one built from this database.
+
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/a0/*.csv"
+built = "build/views/*.csv"

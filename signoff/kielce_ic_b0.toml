@@ -38,3 +38,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flops, chain wiring and the lockup latch are added to A0 after global placement and are in the A0 netlist that equiv reads; the RTL has none of them, so rtl holds scan_en at 0"
+
+# COMMITTED VIEWS
+# views/b0 holds the small text views that make views-text copies from build/b0/views. Each must
+# equal the one built from B0's database.
+
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built = "build/b0/views/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built = "build/b0/views/*.lib"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built = "build/b0/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/b0/*.csv"
+built = "build/b0/views/*.csv"
