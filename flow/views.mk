@@ -45,15 +45,29 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
 # TIMING MODELS
 # The functional constraints without set_driving_cell. The file is rewritten only when its content
 # changes, so the models keep their dates otherwise.
-VIEWS_MODEL_SDC := $(VIEWS_DIR)/liberty/$(VIEWS_DESIGN).func.undriven.sdc
-$(VIEWS_MODEL_SDC): $(VIEWS_CONSTRAINTS).func.sdc
+define undriven_sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< >$@.new
 	@if grep -q 'set_driving_cell' $@.new; then echo "views: set_driving_cell left in $@.new"; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/liberty/$(VIEWS_DESIGN).func.undriven.sdc
+$(VIEWS_MODEL_SDC): $(VIEWS_CONSTRAINTS).func.sdc
+	$(undriven_sdc)
+
+# B0's constraints source A0's from their own folder, so A0's functional file goes beside the model
+# SDC, without set_driving_cell too.
+VIEWS_BASE_CONSTRAINTS := $(FLOW_ROOT)/constraints/kielce_ic
+VIEWS_MODEL_SOURCED :=
+ifneq ($(VIEWS_CONSTRAINTS),$(VIEWS_BASE_CONSTRAINTS))
+VIEWS_MODEL_SOURCED := $(VIEWS_DIR)/liberty/$(notdir $(VIEWS_BASE_CONSTRAINTS)).func.sdc
+$(VIEWS_MODEL_SOURCED): $(VIEWS_BASE_CONSTRAINTS).func.sdc
+	$(undriven_sdc)
+endif
 
 define views_liberty
-$(eval $(call views_hash,liberty_$(1),$(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_DESIGN).spef $(VIEWS_MODEL_SDC) $(FLOW_SCRIPTS)/view_liberty.tcl,$(1)))
+$(eval $(call views_hash,liberty_$(1),$(VIEWS_DB) $(VIEWS_DIR)/$(VIEWS_DESIGN).spef $(VIEWS_MODEL_SDC) $(VIEWS_MODEL_SOURCED) $(FLOW_SCRIPTS)/view_liberty.tcl,$(1)))
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(1).lib: $(VIEWS_DIR)/hash/liberty_$(1).hash
 	$$(call views_openroad,liberty_$(1),VIEW_CORNER=$(1) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN).spef VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_OUT=$$@,view_liberty,$$@)
 endef
