@@ -39,12 +39,15 @@ scan_shift_b0 check-scan-shift SCAN_NETLIST=build/b0/final.v
 endef
 export B0_OWN_CHECKS
 
-# A0 is signed off before the B0 ECO starts, so that A0's verdict does not wait on B0's stages.
+# A0 is signed off while the B0 ECO runs on A0's final database, which neither writes, so that
+# neither waits on the other; A0's report is printed when both are done. B0 is signed off last.
 signoff: flow-finish views
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
 	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh || status=1; \
+	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh >build/signoff/a0.log 2>&1 & a0=$$!; \
 	  $(MAKE) --no-print-directory flow-b0 views-b0 || status=1; \
+	  wait $$a0 || status=1; \
+	  cat build/signoff/a0.log; \
 	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	    SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh || status=1; \
 	  exit $$status

@@ -10,10 +10,15 @@ to place, connect, power and time the block.
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the routed database
-``build/flow/final.odb`` and its layout ``build/flow/final.gds``. Each view is
-written again only when the content of its inputs changes. None of them is
-committed.
+``make views`` writes every view of A0 into ``build/views/`` from the routed
+database ``build/flow/final.odb`` and its layout ``build/flow/final.gds``, and
+``make views-b0`` writes the same views of B0 into ``build/b0/views/``. Each view
+is written again only when the content of its inputs changes. ``make
+views-text`` copies the small text views of each revision (LEF, Liberty, SDC,
+pin order and SRAM power) into ``views/a0/`` and ``views/b0/``, which are
+committed, and each sign-off run compares them with the ones it has just built.
+The GDS, netlists and SPEF are built, not committed, and the release notes give
+their checksums.
 
 =============================  =================================================
 File                           Contents
@@ -83,17 +88,29 @@ Revisions
 
 Both revisions are delivered. B0 is A0 with an ECO that meets a hold
 uncertainty of 10 ps (A0: 5 ps) and a transition limit of 120 ps on data nets
-(A0: 160 ps). Its outline, pins, pin order, macros, flops and clock trees are
-A0's, and its netlist is equivalent to A0's. It differs in the buffers and
-sizes that the ECO adds or changes, at most 4% of A0's cells, and so in its
-parasitics and timing models. The Kielce-IC specification, section B0, gives
-the conditions and the plan.
+(A0: 160 ps), while clock nets keep 100 ps. Its outline, pins, pin order,
+macros, flops and clock trees are A0's, and its netlist is proved equivalent to
+A0's. The Kielce-IC specification, section B0, gives the conditions and the
+plan.
 
-``make views-b0`` writes B0's views into ``build/b0/views/`` from B0's database
-and constraints, under the same names as A0's. The abstract and pin order of
-the two revisions are the same, so the chip's floorplan and pin assignment
-serve both. The timing models, netlist, parasitics and GDS must be taken from
-the revision that is built, and the B0 constraints carry B0's limits.
+=======================  ====================  ====================  ===========================
+View                     A0                    B0                    Same in both
+=======================  ====================  ====================  ===========================
+Abstract                 ``views/a0/``         ``views/b0/``         yes, byte for byte
+Pin order                ``views/a0/``         ``views/b0/``         yes
+SRAM power table         ``views/a0/``         ``views/b0/``         yes
+SDC by mode              ``views/a0/``         ``views/b0/``         no: hold uncertainty and
+                                                                     data transition limit
+Timing models            ``views/a0/``         ``views/b0/``         no: B0's buffers and sizes
+GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
+=======================  ====================  ====================  ===========================
+
+The chip's floorplan and pin assignment serve both revisions. Every other
+view must come from the revision that is built, because the ECO changed 1,183
+instances (run r9-B0) and B0's constraints carry B0's limits. The mean clock
+insertion delay moved by at most 0.3 ps and the port registers' spread by at
+most 0.4 ps at SS and FF (``make check-b0`` on run r9-B0), so a chip clock tree
+balanced to one revision serves the other.
 
 Pins
 ----

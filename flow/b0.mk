@@ -20,16 +20,21 @@ B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLAT
 # The B0 constraints source A0's flow and functional constraints, so all three are inputs. The SPEF
 # is written with A0's eco.odb, which final.odb follows, so it is hashed but not a prerequisite.
 B0_INPUTS = $(B0_START_DB) $(B0_SDC) $(FLOW_SDC) $(SYNTH_SDC) $(FLOW_SCRIPTS)/eco_b0.tcl \
-  $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl
+  $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
+  $(FLOW_ROOT)/scripts/def_wire_ends.py
 
 $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force
 	@mkdir -p $(B0_DIR)/logs $(B0_DIR)/reports
-	@{ sha256sum $(B0_INPUTS) $(B0_START_SPEF); echo '$(B0_SETTINGS)'; echo '$(FLOW_TOOLS)'; } >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(B0_INPUTS) $(B0_START_SPEF); echo '$(B0_SETTINGS)'; echo '$(FLOW_TOOLS)'; } >$$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # STAGE AND GDS
 # The stage routes on the machine's cores less one, as A0's ECO does. The GDS is streamed as A0's
-# is, with a layer file whose LEF paths count from B0's folder, where its DEF is.
+# is, with a layer file whose LEF paths count from B0's folder, where its DEF is. The incremental
+# router ends a few wires with a point a few nanometres past the one before, at an extension of 0,
+# which KLayout's DEF reader draws short of the database's metal (run r9's B0: 7 wires on M2, which
+# sign-off's lvs gds/wires failed). scripts/def_wire_ends.py drops those end points from a copy of
+# the DEF, which leaves the metal as the database has it, and the copy is streamed.
 $(B0_DIR)/final.odb: private FLOW_THREADS := 14
 $(B0_DIR)/final.odb: $(B0_DIR)/eco_b0.hash
 	@echo "flow: eco_b0"
@@ -41,8 +46,11 @@ $(B0_DIR)/final.odb: $(B0_DIR)/eco_b0.hash
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(B0_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(B0_DIR) \
 	  >$(B0_DIR)/logs/gds.log 2>&1
+	@python3 $(FLOW_ROOT)/scripts/def_wire_ends.py $(B0_DIR)/final.def $(B0_DIR)/final_gds.def >$(B0_DIR)/logs/def_wire_ends.log \
+	  || { cat $(B0_DIR)/logs/def_wire_ends.log; rm -f $(B0_DIR)/final.odb; exit 1; }
+	@tail -1 $(B0_DIR)/logs/def_wire_ends.log
 	@env $(GDS_SETTINGS) /usr/bin/time -f 'gds %e s' -o $(B0_DIR)/logs/gds.time \
-	  klayout -zz -rd design_name=kielce_ic -rd in_def=$(B0_DIR)/final.def -rd in_files="$(FLOW_GDS)" \
+	  klayout -zz -rd design_name=kielce_ic -rd in_def=$(B0_DIR)/final_gds.def -rd in_files="$(FLOW_GDS)" \
 	  -rd seal_file= -rd out_file=$(B0_DIR)/final.gds -rd tech_file=$(B0_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >>$(B0_DIR)/logs/gds.log 2>&1 \
 	  || { tail -30 $(B0_DIR)/logs/gds.log; rm -f $(B0_DIR)/final.odb $(B0_DIR)/final.gds; exit 1; }

@@ -98,8 +98,8 @@ GDS_SETTINGS = GDS_ALLOW_EMPTY="fake.*"
 define flow_hash
 $(FLOW_DIR)/$(1).hash: $(2) flow-force
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@{ sha256sum $(2); echo '$(3)'; echo '$(FLOW_TOOLS)'; } >$$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; echo '$(FLOW_TOOLS)'; } >$$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define flow_openroad

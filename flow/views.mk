@@ -15,8 +15,8 @@ VIEWS_ENV = FLOW_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM) VIEWS_DB
 define views_hash
 $(VIEWS_DIR)/hash/$(1).hash: $(2) flow-force
 	@mkdir -p $(VIEWS_DIR)/hash $(VIEWS_DIR)/logs
-	@{ sha256sum $(2); echo '$(3)'; echo '$(FLOW_TOOLS)'; } >$$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; echo '$(FLOW_TOOLS)'; } >$$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define views_openroad

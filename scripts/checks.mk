@@ -176,6 +176,36 @@ check-floorplan-fault:
 
 .PHONY: check-scan-shift check-targets check-targets-fault check-xprop-fault check-scan-shift-fault check-floorplan-fault
 
+# DEF WIRE ENDS
+# The script that drops covered wire end points before B0's DEF is streamed (flow/b0.mk) is run on a
+# small DEF with two covered end points and four that must stay, and must give the expected DEF; on
+# a DEF without a NETS section it must fail. As a bad input, a copy of the script that counts only 3
+# nm as covered must make the comparison fail.
+WIRE_ENDS_CASES = $(CHECKS_ROOT)/tests/cases/def_wire_ends
+WIRE_ENDS_DIR = $(CHECKS_DIR)/def_wire_ends
+
+define wire_ends_compare
+{ python3 $(1) $(WIRE_ENDS_CASES)/wires.def $(WIRE_ENDS_DIR)/$(2).def >$(WIRE_ENDS_DIR)/$(2).log 2>&1 \
+  && grep -qx 'def_wire_ends: 2 end points dropped' $(WIRE_ENDS_DIR)/$(2).log \
+  && cmp -s $(WIRE_ENDS_DIR)/$(2).def $(WIRE_ENDS_CASES)/expected.def; }
+endef
+
+check-def-wire-ends:
+	@rm -rf $(WIRE_ENDS_DIR) && mkdir -p $(WIRE_ENDS_DIR)
+	@$(call wire_ends_compare,$(CHECKS_ROOT)/scripts/def_wire_ends.py,good) \
+	  || { cat $(WIRE_ENDS_DIR)/good.log; echo "DEF WIRE ENDS CHECK FAIL: output differs from the expected DEF"; exit 1; }
+	@printf 'VERSION 5.8 ;\nEND DESIGN\n' >$(WIRE_ENDS_DIR)/no_nets.def
+	@! python3 $(CHECKS_ROOT)/scripts/def_wire_ends.py $(WIRE_ENDS_DIR)/no_nets.def $(WIRE_ENDS_DIR)/no_nets.out.def \
+	  >$(WIRE_ENDS_DIR)/no_nets.log 2>&1 || { echo "DEF WIRE ENDS CHECK FAIL: a DEF without nets passed"; exit 1; }
+	@sed 's/^COVERED = 9$$/COVERED = 3/' $(CHECKS_ROOT)/scripts/def_wire_ends.py >$(WIRE_ENDS_DIR)/narrow.py
+	@! cmp -s $(CHECKS_ROOT)/scripts/def_wire_ends.py $(WIRE_ENDS_DIR)/narrow.py \
+	  || { echo "DEF WIRE ENDS CHECK FAIL: bad input not generated"; exit 1; }
+	@! $(call wire_ends_compare,$(WIRE_ENDS_DIR)/narrow.py,narrow) \
+	  || { echo "DEF WIRE ENDS CHECK FAIL: the bad copy of the script passed"; exit 1; }
+	@echo "DEF WIRE ENDS CHECK PASS: 2 covered end points dropped, 4 kept; no NETS and the bad copy fail"
+
+.PHONY: check-def-wire-ends
+
 # SETUP PATHS
 # The worst setup paths at SS in each mode, one per endpoint, with their startpoints, logic depth,
 # delay shares and clock skew. Each mode's table and full paths go to SETUP_DIR.

@@ -53,6 +53,11 @@ fi
 make check-xprop >build/ci/check_xprop.log 2>&1
 record check_xprop $?
 
+make check-def-wire-ends >build/ci/check_def_wire_ends.log 2>&1
+status=$?
+grep -E '^DEF WIRE ENDS CHECK' build/ci/check_def_wire_ends.log || true
+record check_def_wire_ends $status
+
 make check-xprop-fault >build/ci/check_xprop_fault.log 2>&1
 status=$?
 grep -E '^XPROP FAULT CHECK' build/ci/check_xprop_fault.log || true
