@@ -68,16 +68,41 @@ Closed:
   delay and clock-net transition, floorplan and scan targets, each seen to fail
   on a bad input. `make signoff` runs them with the sign-off command.
 
-Changed since run r9, not yet through a whole sign-off run:
-- `make signoff` signs off A0 and then builds and signs off B0. The B0 ECO stage
-  (`make flow-b0`) was run only on run r7's final database, where two rounds
-  left setup at -3.6 ps at SS and two data nets over 120 ps with 1,550 changed
-  instances (2.57% of 60,367); it now repairs setup to +20 ps and runs up to
-  three rounds.
+B0 and the views, from commits up to abf222c (not yet through a whole
+sign-off run):
+- The B0 ECO ran on run r9's final database as run r9-B0
+  ([record](runs/r9_b0_eco.rst)): 1,183 changed instances (1.95% of 60,803),
+  setup +2.4 ps at SS and +231.6 ps at FF, hold +24.0 ps at SS and +5.1 ps at
+  FF, worst data net 108.0 ps at SS. `make check-b0` passed its 11 checks and
+  scan shift passed on B0's netlist. Its sign-off did not reach a verdict (the
+  machine was replaced during the run); `lvs` had failed on 7 M2 wires that the
+  GDS drew 6 nm short, which `scripts/def_wire_ends.py` now mends before B0's
+  GDS is streamed. That fix has not yet run on a B0 database.
+- views/a0 and views/b0 hold the text views of run r9's A0 and B0 builds, and
+  both sign-off configurations compare them with a fresh build (`[[rebuilt]]`).
+  A0's release run on run r9's build passed (`signoff run --release`, 30
+  passed, rebuilt 8 of 8); run r9's build was lost with the machine.
+- `make signoff` now signs off A0 while the B0 ECO runs.
+
+Open, found in run r11 (a clean clone of ba3f440 on a new machine, A0 built by
+`make flow-finish views`):
+- The clean rebuild is not bit-for-bit run r9's: its A0 timing models and
+  functional SDC differ from views/a0 (SS model area 32,627.254 against
+  32,626.855 um2, another reference register for the port budgets) and its
+  final database has 60,809 instances against 60,803. The LEF, pin order,
+  shift SDC and SRAM power table are equal. Which stage departs is not yet
+  known, and until it is, `[[rebuilt]]` fails on every fresh build.
+- The B0 ECO on run r11's A0 stopped in round 1 with 649 routing violations
+  after 5 route attempts (two DRT-1231 messages in its log), where run r9's
+  routed clean at the first attempt. The stage's next step is to destroy the
+  wires of the nets that DRT-1231 names and route again.
+- `signoff run --release --record` is refused ("write it in a run of your
+  own"), so A0's release run on run r11 gave no verdict; the record and the
+  release must be separate runs.
+- Release 1.0 (both release runs from one clean rebuild, release notes) is not
+  done.
 
 Open:
-- B0: the ECO on A0's final database, its sign-off, the hand-off views of both
-  revisions, the committed text views and the release.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
   two surviving mutants (doc/verification.rst), the RTL equivalence check's
   597 compare points that rest on random simulation, DRC on 124 of the die's
@@ -137,6 +162,7 @@ the four-state check with its bad inputs. Other targets:
 | `make check-scan-shift` | shift patterns through all 8 chains of a netlist (SCAN_NETLIST=...) |
 | `make check-targets` | SLVT share, hold-buffer area, clock-gated flops, port-register skew and insertion delay of a database (TARGETS_DB=..., TARGETS_SPEF=...) |
 | `make check-targets-fault`, `check-xprop-fault`, `check-scan-shift-fault`, `check-floorplan-fault` | each own check on a bad input made at run time; passes only when the check fails and names the fault |
+| `make check-def-wire-ends` | the wire-end script that B0's GDS is streamed through, on a small DEF, on a DEF without nets and with a bad copy of the script (in CI) |
 | `make views`, `views-b0` | hand-off views of A0 into build/views, and of B0 into build/b0/views |
 | `make model` | the Murphi models of the miss rules (needs the `rumur` package; not in CI) |
 
