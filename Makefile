@@ -30,8 +30,14 @@ check-floorplan: flow-check
 # SIGN-OFF
 # A0 and then B0: every stage to the GDS, the hand-off views, the project's own scripts and the
 # command in both modes at both corners. B0 is signed off whatever A0 gave. It takes hours.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS go to both runs, A0_SIGNOFF_FLAGS and B0_SIGNOFF_FLAGS to one. --record renews that
+# revision's rows of runs/signoff.csv, and --release applies the release bars. The command takes
+# only one of them in a run, so a first record and the release are two runs:
+#   make signoff A0_SIGNOFF_FLAGS=--release B0_SIGNOFF_FLAGS=--record
+#   SIGNOFF_CONFIG=signoff/kielce_ic_b0.toml SIGNOFF_FLAGS=--release ... bash scripts/signoff.sh
 SIGNOFF_FLAGS ?=
+A0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B0_CONFIG := signoff/kielce_ic_b0.toml
 define B0_OWN_CHECKS
 b0 check-b0
@@ -43,12 +49,12 @@ export B0_OWN_CHECKS
 # neither waits on the other; A0's report is printed when both are done. B0 is signed off last.
 signoff: flow-finish views
 	@status=0; mkdir -p build/signoff; \
-	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(A0_SIGNOFF_FLAGS)" \
 	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh >build/signoff/a0.log 2>&1 & a0=$$!; \
 	  $(MAKE) --no-print-directory flow-b0 views-b0 || status=1; \
 	  wait $$a0 || status=1; \
 	  cat build/signoff/a0.log; \
-	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)" \
 	    SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh || status=1; \
 	  exit $$status
 

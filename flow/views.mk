@@ -103,11 +103,13 @@ views-b0: flow-b0
 VIEWS_TEXT := $(VIEWS_DESIGN).lef $(VIEWS_DESIGN).pins.csv $(VIEWS_DESIGN).sram_power.csv \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DESIGN).$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DESIGN)_$(corner).lib)
 
-.PHONY: views-text
-views-text: views views-b0
-	@mkdir -p $(FLOW_ROOT)/views/a0 $(FLOW_ROOT)/views/b0
-	@for file in $(VIEWS_TEXT); do \
-	  cp $(VIEWS_DIR)/$$file $(FLOW_ROOT)/views/a0/$$file; \
-	  cp $(B0_VIEWS_DIR)/$$file $(FLOW_ROOT)/views/b0/$$file; \
-	done
-	@ls -l $(FLOW_ROOT)/views/a0 $(FLOW_ROOT)/views/b0
+.PHONY: views-text views-text-a0 views-text-b0
+views-text: views-text-a0 views-text-b0
+views-text-a0: views
+	@mkdir -p $(FLOW_ROOT)/views/a0
+	@for file in $(VIEWS_TEXT); do cp $(VIEWS_DIR)/$$file $(FLOW_ROOT)/views/a0/$$file; done
+	@ls -l $(FLOW_ROOT)/views/a0
+views-text-b0: views-b0
+	@mkdir -p $(FLOW_ROOT)/views/b0
+	@for file in $(VIEWS_TEXT); do cp $(B0_VIEWS_DIR)/$$file $(FLOW_ROOT)/views/b0/$$file; done
+	@ls -l $(FLOW_ROOT)/views/b0

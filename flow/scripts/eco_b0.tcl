@@ -586,12 +586,12 @@ for {set round 1} {1} {incr round} {
   puts "eco_b0: round $round, [dict size $changed_nets] nets reach changed cells"
 
   # DETAILED ROUTE
-  # Incremental, with the nets of the routing markers routed again between attempts. The clock nets
-  # are never among them.
+  # Incremental, with the nets of the routing markers and of the cells beside them routed again
+  # between attempts, and a whole route of the data nets as the last resort. The clock nets are never
+  # among them.
   set stage eco_b0
-  set eco_route_mode incremental
   set eco_route_keep $clock_nets
-  source [file dirname [info script]]/eco_route.tcl
+  source [file dirname [info script]]/eco_b0_route.tcl
   if {$violations > 0} {
     stage_error "eco_b0: $violations routing violations left in round $round"
   }
