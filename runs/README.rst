@@ -171,3 +171,23 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing and after three ECO rounds
      - 31,904
      - `r9 <r9_clean_rebuild.rst>`_
+   * - r9-B0
+     - abe3845 (frozen), flow of 134facb on run r9's A0
+     - B0 ECO and views; sign-off cut off by a machine change
+     - +2.4 (SS, extracted, B0 constraints)
+     - 0
+     - +5.1 (FF, extracted, B0 constraints)
+     - 0 at global route
+     - 0 after each incremental route of three rounds
+     - 1,183 instances changed (1.95%)
+     - `r9-B0 <r9_b0_eco.rst>`_
+   * - r11
+     - abe3845 (frozen), flow of ba3f440
+     - A0 built with its views; B0 ECO stopped in routing
+     - +0.8 (SS, A0 under B0 constraints)
+     - not kept
+     - not kept
+     - not kept
+     - 649 left in B0's first round
+     - 60,809 instances (A0)
+     - `r11 <r11_clean_rebuild.rst>`_
