@@ -72,6 +72,6 @@ reports were not kept, so the kinds of the 649 violations are not known.
 Commit 60ba16d gives B0 its own route script (``flow/scripts/eco_b0_route.tcl``):
 DRT-1231 stops no longer count among the attempts, each attempt after markers
 also routes again the nets of the cells within 2 um of a marker, each marker
-report is kept with a count by type, and after four incremental attempts every
+report is kept with a count by type, and after three incremental attempts every
 data net is routed again from its guides while the clock nets keep their
 wires.

@@ -7,7 +7,7 @@
 # - After an attempt that ends with markers, the next one routes again not only the nets that the
 #   markers name, but every net of a cell within B0_RIP_REACH um of a marker, because a marker
 #   against a cell or an obstruction names only one net. Clock nets are never among them.
-# - Where four such attempts leave markers, the wires of every signal net that is not a clock net are
+# - Where three such attempts leave markers, the wires of every signal net that is not a clock net are
 #   destroyed, and the block is routed from the guides that global routing keeps, as a whole route
 #   is. The clock nets keep their wires. The log says so, and the run record must list it, because
 #   it routes again nets that no change reached.
@@ -130,7 +130,7 @@ while {1} {
   if {[llength $boxes] / 5 != $violations} {
     puts "$stage: [expr {[llength $boxes] / 5}] marker boxes read for $violations markers"
   }
-  if {$marker_attempts < 4} {
+  if {$marker_attempts < 3} {
     set bins [b0_cell_bins]
     set bin [expr {10 * $dbu}]
     foreach {match x0 y0 x1 y1} $boxes {
@@ -162,7 +162,7 @@ while {1} {
   if {[dict size $ripped] == 0} {
     puts "$stage: the markers name no net and reach no cell whose nets may be routed again"
   }
-  if {$marker_attempts >= 4 || [dict size $ripped] == 0} {
+  if {$marker_attempts >= 3 || [dict size $ripped] == 0} {
     set destroyed 0
     foreach net [$block getNets] {
       if {[b0_signal_net $net] && ![dict exists $eco_route_keep [$net getName]]} {
