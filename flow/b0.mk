@@ -20,7 +20,7 @@ B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLAT
 # The B0 constraints source A0's flow and functional constraints, so all three are inputs. The SPEF
 # is written with A0's eco.odb, which final.odb follows, so it is hashed but not a prerequisite.
 B0_INPUTS = $(B0_START_DB) $(B0_SDC) $(FLOW_SDC) $(SYNTH_SDC) $(FLOW_SCRIPTS)/eco_b0.tcl \
-  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
+  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/b0_def.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
   $(FLOW_ROOT)/scripts/def_wire_ends.py
 
 $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force
@@ -29,12 +29,15 @@ $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # STAGE AND GDS
-# The stage routes on the machine's cores less one, as A0's ECO does. The GDS is streamed as A0's
-# is, with a layer file whose LEF paths count from B0's folder, where its DEF is. The incremental
-# router ends a few wires with a point a few nanometres past the one before, at an extension of 0,
-# which KLayout's DEF reader draws short of the database's metal (run r9's B0: 7 wires on M2, which
-# sign-off's lvs gds/wires failed). scripts/def_wire_ends.py drops those end points from a copy of
-# the DEF, which leaves the metal as the database has it, and the copy is streamed.
+# The stage routes on the machine's cores less one, as A0's ECO does. Its database is written before
+# the last extraction, which reorders the wires, and the DEF is written from that database in a
+# session of its own. The GDS is streamed as A0's is, with a layer file whose LEF paths count from
+# B0's folder, where its DEF is. A DEF
+# written after extraction ended a few wires with a point a few nanometres past the one before, at
+# an extension of 0, which KLayout's DEF reader draws short of the database's metal (run r9's B0: 7
+# wires on M2, which sign-off's lvs gds/wires failed). scripts/def_wire_ends.py drops such end
+# points from a copy of the DEF, which leaves the metal as the database has it, and the copy is
+# streamed; its log says how many it dropped.
 $(B0_DIR)/final.odb: private FLOW_THREADS := 14
 $(B0_DIR)/final.odb: $(B0_DIR)/eco_b0.hash
 	@echo "flow: eco_b0"
@@ -43,6 +46,9 @@ $(B0_DIR)/final.odb: $(B0_DIR)/eco_b0.hash
 	  >$(B0_DIR)/logs/eco_b0.log 2>&1 || { tail -30 $(B0_DIR)/logs/eco_b0.log; rm -f $(B0_DIR)/final.odb; exit 1; }
 	@grep -hE '^(eco_b0|final):' $(B0_DIR)/logs/eco_b0.log || true
 	@cat $(B0_DIR)/logs/eco_b0.time
+	@env $(B0_ENV) openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/b0_def.tcl >$(B0_DIR)/logs/b0_def.log 2>&1 \
+	  || { tail -30 $(B0_DIR)/logs/b0_def.log; rm -f $(B0_DIR)/final.odb; exit 1; }
+	@grep -h '^b0_def:' $(B0_DIR)/logs/b0_def.log
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(B0_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(B0_DIR) \
 	  >$(B0_DIR)/logs/gds.log 2>&1

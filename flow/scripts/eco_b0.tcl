@@ -252,11 +252,20 @@ dict for {name net} $clock_nets {
 
 set pin_boxes [dict create]
 set pin_status [dict create]
+set pin_locked [dict create]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     dict lappend pin_boxes [$bterm getName] [[$bpin getBBox] ll] [[$bpin getBBox] ur]
     dict lappend pin_status [$bterm getName] [$bpin getPlacementStatus]
+    dict lappend pin_locked [$bterm getName] LOCKED
     $bpin setPlacementStatus LOCKED
+  }
+}
+proc set_pin_status {statuses} {
+  foreach bterm [$::block getBTerms] {
+    foreach bpin [$bterm getBPins] status [dict get $statuses [$bterm getName]] {
+      $bpin setPlacementStatus $status
+    }
   }
 }
 
@@ -623,9 +632,17 @@ for {set round 1} {1} {incr round} {
   unset_dont_touch $dont_touch
 
   # FILL AND EXTRACTION
+  # fill_extract.tcl writes the database after fill and before extraction, because OpenRCX orders
+  # every net's wire again as it extracts, and the reordered wires lost the router's patches: a
+  # database written after extraction failed sign-off's routing check with 26,392 minimum-area and
+  # 4,978 corner-spacing violations and lvs on 3 wires (run r12's first B0). The block pins get
+  # A0's placement status back for that write, and are locked again for a further round. The
+  # last round's write is B0's database, and its DEF is written from it by flow/scripts/b0_def.tcl.
+  set_pin_status $pin_status
   set stage final
   source [file dirname [info script]]/fill_extract.tcl
   set spef $::env(FLOW_DIR)/final.spef
+  set_pin_status $pin_locked
 
   # MISSES
   set misses {}
@@ -652,14 +669,10 @@ for {set round 1} {1} {incr round} {
   }
 }
 
-# VIEWS
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] previous [dict get $pin_status [$bterm getName]] {
-    $bpin setPlacementStatus $previous
-  }
-}
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
+# NETLIST
+# The database is the one that fill_extract.tcl wrote in the last round, before extraction; this
+# session's wires have been reordered by it since, so neither the database nor the DEF is written
+# here. The netlist does not depend on the wires.
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
