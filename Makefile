@@ -41,21 +41,29 @@ B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B0_CONFIG := signoff/kielce_ic_b0.toml
 define B0_OWN_CHECKS
 b0 check-b0
-scan_shift_b0 check-scan-shift SCAN_NETLIST=build/b0/final.v
+scan_shift_b0 check-scan-shift SCAN_NETLIST=build/b0/final.v SCAN_LOG=build/checks/b0/check_scan_shift.log SCAN_WORK=build/checks/scan/b0
 endef
 export B0_OWN_CHECKS
 
 # A0 is signed off while the B0 ECO runs on A0's final database, which neither writes, so that
-# neither waits on the other; A0's report is printed when both are done. B0 is signed off last.
+# neither waits on the other. B0 is signed off as soon as it is built, beside A0's run if that has
+# not ended. Each run writes its own log, and both are printed when both are done.
 signoff: flow-finish views
 	@status=0; mkdir -p build/signoff; \
 	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(CONFIG) SIGNOFF_FLAGS="$(A0_SIGNOFF_FLAGS)" \
 	    TARGETS_SPEF=$(FLOW_DIR)/eco.spef bash scripts/signoff.sh >build/signoff/a0.log 2>&1 & a0=$$!; \
-	  $(MAKE) --no-print-directory flow-b0 views-b0 || status=1; \
+	  b0=; \
+	  if $(MAKE) --no-print-directory flow-b0 views-b0; then \
+	    env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)" \
+	      SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh \
+	      >build/signoff/b0.log 2>&1 & b0=$$!; \
+	  else \
+	    status=1; echo "signoff: B0 was not built, so it is not signed off"; \
+	  fi; \
 	  wait $$a0 || status=1; \
-	  cat build/signoff/a0.log; \
-	  env SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)" \
-	    SIGNOFF_OWN_DIR=build/signoff/own_b0 SIGNOFF_OWN_CHECKS="$$B0_OWN_CHECKS" bash scripts/signoff.sh || status=1; \
+	  if [ -n "$$b0" ]; then wait $$b0 || status=1; fi; \
+	  echo "== A0"; cat build/signoff/a0.log; \
+	  if [ -n "$$b0" ]; then echo "== B0"; cat build/signoff/b0.log; fi; \
 	  exit $$status
 
 check-xprop:

@@ -6,12 +6,16 @@ CHECKS_TIME_LIMIT := 1800
 # SCAN SHIFT
 # The netlist may also be a database, which the script writes out as Verilog first.
 SCAN_NETLIST ?= $(CHECKS_ROOT)/build/flow/final.v
+# Two runs side by side (A0's and B0's sign-off) give each its own log and work folder.
+SCAN_LOG ?= $(CHECKS_DIR)/check_scan_shift.log
+SCAN_WORK ?=
 
 check-scan-shift:
-	@mkdir -p $(CHECKS_DIR)
-	@status=0; env CHECK_THREADS=$(CHECKS_THREADS) bash $(CHECKS_ROOT)/scripts/check_scan_shift.sh $(abspath $(SCAN_NETLIST)) \
-	  >$(CHECKS_DIR)/check_scan_shift.log 2>&1 || status=$$?; cat $(CHECKS_DIR)/check_scan_shift.log; \
-	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT CHECK PASS' $(CHECKS_DIR)/check_scan_shift.log
+	@mkdir -p $(CHECKS_DIR) $(dir $(abspath $(SCAN_LOG)))
+	@status=0; env CHECK_THREADS=$(CHECKS_THREADS) $(if $(SCAN_WORK),SCAN_WORK=$(abspath $(SCAN_WORK))) \
+	  bash $(CHECKS_ROOT)/scripts/check_scan_shift.sh $(abspath $(SCAN_NETLIST)) \
+	  >$(abspath $(SCAN_LOG)) 2>&1 || status=$$?; cat $(abspath $(SCAN_LOG)); \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT CHECK PASS' $(abspath $(SCAN_LOG))
 
 # TARGETS NOT MEASURED BY SIGNOFF
 # Without a SPEF the clock targets are measured on a placement estimate.
