@@ -106,11 +106,12 @@ GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
 =======================  ====================  ====================  ===========================
 
 The chip's floorplan and pin assignment serve both revisions. Every other
-view must come from the revision that is built, because the ECO changed 1,183
-instances (run r9-B0) and B0's constraints carry B0's limits. The mean clock
-insertion delay moved by at most 0.3 ps and the port registers' spread by at
-most 0.4 ps at SS and FF (``make check-b0`` on run r9-B0), so a chip clock tree
-balanced to one revision serves the other.
+view must come from the revision that is built, because the ECO changed 1,219
+instances (release build, run r12) and B0's constraints carry B0's limits. The
+mean clk insertion delay moved by at most 0.1 ps, the mean ring_clk insertion
+by 1.5 ps and the port registers' spread by at most 0.2 ps at SS and FF
+(``make check-b0`` on run r12), so a chip clock tree balanced to one revision
+serves the other.
 
 Pins
 ----
@@ -199,8 +200,9 @@ Scan enable
 ``scan_en`` is constant in both timed modes and changes only between patterns.
 It reaches the SE pin of every scan flop and clock gate through a buffer tree,
 and its settle budget is 2 ns at SS from the pin, clock latency left out. In
-run r9's final database the last SE pin saw a change 1,302 ps after the pin
-(``u_output.u_data_gate.u_cell_split15``), so the tester must wait at least
+run r12's A0 final database the last SE pin saw a change 1,302 ps after the
+pin (``u_output.u_data_gate.u_cell_split15``), and 1,295 ps in B0's, so the
+tester must wait at least
 2 ns after it changes ``scan_en`` before the next shift or capture edge. The
 block's sign-off holds ``scan_en`` by case analysis in each mode and does not
 time it.

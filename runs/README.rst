@@ -191,3 +191,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 649 left in B0's first round
      - 60,809 instances (A0)
      - `r11 <r11_clean_rebuild.rst>`_
+   * - r12
+     - abe3845 (frozen), flow of c79be3c (A0) and 06db655 (B0)
+     - release 1.0: A0 and B0 built, recorded and signed off with ``--release``
+     - +3.5 (A0, SS, sign-off); +11.4 (B0, SS)
+     - 0
+     - +11.0 (A0, FF); +5.6 (B0, FF, 10 ps uncertainty)
+     - 0 at global route
+     - 0 after every route; first B0 build failed sign-off on wires written after extraction
+     - 33,424 (A0) and 33,549 (B0), after fill and decaps
+     - `r12 <r12_release_build.rst>`_

@@ -11,24 +11,24 @@ while it ran; none of its files can be read again.
 Stage wall times
 ----------------
 
-===============  ========
-Stage            Time (s)
-===============  ========
-Synthesis (ORFS) 224
-Synthesis load   12
-Floorplan        11
-Power grid       130
-Taps             13
-Global placement 404
-Scan             15
-Placement        49
-Clock tree       1,305
-Global routing   702
-Detailed routing 1,675
-ECO              3,758
-Finishing        128
-GDS              16
-===============  ========
+================  ========
+Stage             Time (s)
+================  ========
+Synthesis (ORFS)  224
+Synthesis load    12
+Floorplan         11
+Power grid        130
+Taps              13
+Global placement  404
+Scan              15
+Placement         49
+Clock tree        1,305
+Global routing    702
+Detailed routing  1,675
+ECO               3,758
+Finishing         128
+GDS               16
+================  ========
 
 A0 against run r9
 -----------------
