@@ -80,10 +80,13 @@ ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PAS
 # Repair from extracted parasitics, aiming inside each limit by these margins (percent of the slew
 # limit, ps of setup and hold), for what routing moves. Port registers more than ECO_PORT_TRIM ps
 # early get delay buffers of the tree stage's step. Rounds after the first run only where a miss is
-# left, at most ECO_ROUNDS in all.
+# left or setup at SS is under ECO_SETUP_GOAL ps, at most ECO_ROUNDS in all. With a repair margin
+# of 10 ps and a round only on a miss, clean builds of the same RTL and scripts ended at +3.5 ps (run
+# r12) and +7.5 ps (run r9, and a clean build of release 1.0); setup is now repaired to 20 ps, and
+# the stage goes on until it ends at 10 ps or more.
 ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
-  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 ECO_PORT_TRIM=20 \
-  ECO_ROUNDS=3 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_SETUP_GOAL=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
+  ECO_PORT_TRIM=20 ECO_ROUNDS=4 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
 
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.
@@ -148,9 +151,13 @@ $(eval $(call flow_hash,place,$(FLOW_DIR)/scan.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/p
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call flow_openroad,place,$(PLACE_SETTINGS))
 
-$(eval $(call flow_hash,cts,$(FLOW_DIR)/place.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/density.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(CTS_SETTINGS)))
+# The tree and its repairs write cts_tree.odb, and cells are mirrored on it in a session of their
+# own, which writes cts.odb (flow/scripts/cts_mirror.tcl says why).
+$(eval $(call flow_hash,cts,$(FLOW_DIR)/place.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_mirror.tcl $(FLOW_SCRIPTS)/density.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(CTS_SETTINGS)))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	@rm -f $@ $(FLOW_DIR)/cts_tree.odb
 	$(call flow_openroad,cts,$(CTS_SETTINGS))
+	$(call flow_openroad,cts_mirror,$(CTS_SETTINGS))
 
 $(eval $(call flow_hash,groute,$(FLOW_DIR)/cts.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/density.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(GROUTE_SETTINGS)))
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash

@@ -319,28 +319,7 @@ report_clock_tree cts_tree
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supply_pins
 
-# REPORTS
-estimate_parasitics -placement
-set reports $::env(FLOW_DIR)/reports
-check_constraints $reports/cts_check_setup.txt
-report_corners cts
-report_scan_enable cts
-report_clock_tree cts
-report_hold_buffers cts
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/cts_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/cts_hold_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/cts_electrical.txt
-puts "cts: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_design_area
-
-source [file dirname [info script]]/density.tcl
-report_cell_density cts
-
-write_db $::env(FLOW_DIR)/cts.odb
+# The tree's database is written here, and flow/scripts/cts_mirror.tcl mirrors cells on it in a
+# session of its own, which writes the stage's database.
+write_db $::env(FLOW_DIR)/cts_tree.odb

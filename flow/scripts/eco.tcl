@@ -76,6 +76,12 @@ proc eco_misses {} {
       }
     }
   }
+  # Setup at SS under the goal of ECO_SETUP_GOAL ps is not a miss at sign-off, but it calls for a
+  # further round, so that the margin does not rest on a few picoseconds.
+  set slack [sta::worst_slack -scene slow -max]
+  if {$slack >= 0 && $slack < $::env(ECO_SETUP_GOAL)} {
+    lappend misses [format "slow setup slack %.1f ps, under the goal of %s ps" $slack $::env(ECO_SETUP_GOAL)]
+  }
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   if {$slews > 0 || $caps > 0} {
@@ -95,7 +101,10 @@ proc eco_misses {} {
 # Each round repairs from extracted parasitics and legalizes the new and resized cells. The first
 # routes the whole block again. Setup is repaired to ECO_SETUP_MARGIN above 0 and slew to
 # ECO_SLEW_MARGIN percent below its limit, because routing the block again moved setup by up to
-# 8 ps and two repaired nets from 144 ps to 165 ps (run r7). Where a miss is left, a further round
+# 8 ps and two repaired nets from 144 ps to 165 ps (run r7). Rounds go on until setup at SS is at
+# least ECO_SETUP_GOAL ps: in run r12 the rounds repaired setup to +10.6, +11.3 and +12.3 ps by
+# their estimates, and routing left -38.6, -25.6 and +3.5 ps, so a round that ends just above 0 is
+# followed by another. Where a miss is left, a further round
 # routes only the nets of its changed cells, incrementally: a second whole route took the set-gate
 # enables of u_line_state from +10 ps to -8.9 ps again (run r8's ECO on run r7's routed database).
 remove_fillers
@@ -183,6 +192,8 @@ for {set round 1} {1} {incr round} {
   puts "eco: after round $round: [join $misses {; }]"
   if {$round >= $::env(ECO_ROUNDS)} {
     puts "eco: misses left after the last round, $round"
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 \
+      > $reports/eco_setup_left.txt
     break
   }
   remove_fillers
