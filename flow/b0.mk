@@ -9,10 +9,12 @@ B0_START_SPEF := $(FLOW_DIR)/eco.spef
 # Transition is repaired to 10% below the limit, hold to 5 ps and setup to 20 ps above it, for what
 # routing moves: the nets that a round changes are timed from placement estimates, and routed they
 # took setup at SS from +10 ps to -3.6 ps (B0 on run r7's database). A net that repair_design leaves
-# over the limit gets one BUFx4f. Later rounds repair what routing leaves, at most three in all. The
-# caps are the specification's.
+# over the limit gets one BUFx4f. Later rounds repair what routing leaves, or setup at SS under
+# B0_SETUP_GOAL ps, at most three in all: clean builds ended at +2.4 to +11.4 ps with a round only
+# on a miss. The caps are the specification's.
 B0_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
-  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" B0_SLEW_MARGIN=10 B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=20 B0_ROUNDS=3 \
+  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" B0_SLEW_MARGIN=10 B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=20 \
+  B0_SETUP_GOAL=10 B0_ROUNDS=3 \
   B0_BUFFER=BUFx4f_ASAP7_75t_R B0_CHANGE_PERCENT=4 B0_SLVT_PERCENT=35 B0_HOLD_AREA_PERCENT=10
 B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
   B0_START_DB=$(B0_START_DB) B0_START_SPEF=$(B0_START_SPEF)
@@ -20,7 +22,7 @@ B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLAT
 # The B0 constraints source A0's flow and functional constraints, so all three are inputs. The SPEF
 # is written with A0's eco.odb, which final.odb follows, so it is hashed but not a prerequisite.
 B0_INPUTS = $(B0_START_DB) $(B0_SDC) $(FLOW_SDC) $(SYNTH_SDC) $(FLOW_SCRIPTS)/eco_b0.tcl \
-  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/b0_def.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
+  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/clock_freeze.tcl $(FLOW_SCRIPTS)/b0_def.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
   $(FLOW_ROOT)/scripts/def_wire_ends.py
 
 $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force

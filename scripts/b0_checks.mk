@@ -50,7 +50,8 @@ check-b0:
 B0_FAULT_DB ?= $(B0_BASE_DB)
 B0_FAULT_SPEF ?= $(B0_BASE_SPEF)
 B0_FAULT_DIR = $(CHECKS_DIR)/b0_fault
-B0_FAULTS = moved_register moved_macro resized_cells resized_clock_buffer resized_clock_root slvt_cells hold_buffers
+B0_FAULTS = moved_register moved_macro resized_cells resized_clock_buffer resized_clock_root slvt_cells hold_buffers \
+  clock_wiring
 B0_EXPECT_moved_register = fixed_registers:NAME
 B0_EXPECT_moved_macro = fixed_macros:NAME
 B0_EXPECT_resized_cells = changed_instances:
@@ -58,6 +59,7 @@ B0_EXPECT_resized_clock_buffer = clock_tree:NAME clk_port_skew_change:
 B0_EXPECT_resized_clock_root = clock_tree:NAME clk_insertion_change:
 B0_EXPECT_slvt_cells = slvt_share:
 B0_EXPECT_hold_buffers = hold_buffer_area:
+B0_EXPECT_clock_wiring = clock_wiring:NAME
 
 b0-fault-base:
 	@mkdir -p $(B0_FAULT_DIR)

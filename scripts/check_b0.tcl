@@ -175,6 +175,7 @@ foreach {kind target label} {macro fixed_macros macros register fixed_registers 
 proc clock_tree {block} {
   set cells [dict create]
   set sinks [dict create]
+  set nets [dict create]
   set queue {}
   foreach port {clk ring_clk} {
     set bterm [$block findBTerm $port]
@@ -186,6 +187,7 @@ proc clock_tree {block} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry net driver
+    dict set nets [$net getName] $driver
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -213,10 +215,10 @@ proc clock_tree {block} {
       }
     }
   }
-  return [list $cells $sinks]
+  return [list $cells $sinks $nets]
 }
-lassign [clock_tree $base] base_cells base_sinks
-lassign [clock_tree $eco] eco_cells eco_sinks
+lassign [clock_tree $base] base_cells base_sinks base_nets
+lassign [clock_tree $eco] eco_cells eco_sinks eco_nets
 
 set faults {}
 dict for {name record} $base_cells {
@@ -266,6 +268,94 @@ if {[llength $faults] == 0} {
   set detail "[llength $faults] changes: [some $faults]"
 }
 verdict clock_tree [expr {[dict size $base_cells] > 0 && [llength $faults] == 0}] [llength $faults] "0 changes" $detail
+
+# CLOCK WIRING
+# Every net of A0's clock trees must keep its wiring in B0: the same points on the same layers, the
+# same vias and the same patches, in any order. The wire is read code by code with the decoder. A
+# patch is a rectangle relative to the last point; the decoder does not give its offsets in Tcl,
+# so they are read from the wire's codes (code 14 with its value and the next three), and both
+# must count the same patches.
+proc wiring {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return "no net"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      set offset {}
+      for {set next $index} {$next < $index + 4} {incr next} {
+        lappend offset [$wire getData $next]
+      }
+      lappend offsets $offset
+    }
+  }
+  set entries {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set point {}
+  set patches 0
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $code \
+      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set layer [[$decoder getLayer] getName]
+        lappend entries "path $layer [$decoder getWireType]"
+      } \
+      $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+        set point [$decoder getPoint]
+        lappend entries "point $layer $point"
+      } \
+      $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
+        set via [expr {$code == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        lappend entries "via [$via getName] [lrange $point 0 1]"
+        set layer [expr {[[$via getBottomLayer] getName] eq $layer ? [[$via getTopLayer] getName] \
+          : [[$via getBottomLayer] getName]}]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        if {$patches >= [llength $offsets]} {
+          fail "net $name has more patches in its decoder than in its codes"
+        }
+        lappend entries "patch $layer [lrange $point 0 1] [lindex $offsets $patches]"
+        incr patches
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend entries "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        lappend entries "port [[$decoder getBTerm] getName]"
+      }
+  }
+  if {$patches != [llength $offsets]} {
+    fail "net $name has [llength $offsets] patches in its codes and $patches in its decoder"
+  }
+  return [lsort $entries]
+}
+set changed {}
+set unwired 0
+dict for {name driver} $base_nets {
+  set base_wiring [wiring $base $name]
+  if {[llength $base_wiring] == 0} {
+    incr unwired
+  }
+  if {[wiring $eco $name] ne $base_wiring} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] == 0} {
+  set detail "[dict size $base_nets] nets of clk and ring_clk with A0's wires and vias, $unwired without wires in A0"
+} else {
+  set detail "[llength $changed] of [dict size $base_nets] nets changed: [some $changed]"
+}
+verdict clock_wiring [expr {[dict size $base_nets] > $unwired && [llength $changed] == 0}] [llength $changed] \
+  "0 nets" $detail
 
 # TARGETS OF BOTH REVISIONS
 # SLVT share, hold-buffer area and clock arrival come from check_targets.tcl, run on each database

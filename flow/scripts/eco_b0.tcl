@@ -232,23 +232,14 @@ puts "eco_b0: locked [dict size $clock_nets] clock nets and [dict size $locked] 
  inverters and gates of the clock trees, [dict get $kinds register] registers and latches, [dict get $kinds macro] macros,\
  [dict get $kinds other] other loads of clock nets"
 
-# A clock net's wires are compared entry by entry after routing.
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set entries {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend entries [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $entries
-}
-
-set clock_wires [dict create]
-dict for {name net} $clock_nets {
-  dict set clock_wires $name [wire_signature $net]
-}
+# A0'S CLOCK WIRING
+# The clock nets keep A0's wiring: they are held as special nets through every route of the stage,
+# and get A0's wires back after it (flow/scripts/clock_freeze.tcl). A0's database is read into a
+# database of its own for that.
+source [file dirname [info script]]/clock_freeze.tcl
+set a0_db [odb::dbDatabase_create]
+odb::read_db $a0_db $::env(B0_START_DB)
+set a0_block [[$a0_db getChip] getBlock]
 
 set pin_boxes [dict create]
 set pin_status [dict create]
@@ -600,7 +591,10 @@ for {set round 1} {1} {incr round} {
   # among them.
   set stage eco_b0
   set eco_route_keep $clock_nets
+  set frozen [freeze_clock_nets $clock_nets $a0_block]
+  puts "eco_b0: $frozen clock nets held as special nets with A0's shapes through the route"
   source [file dirname [info script]]/eco_b0_route.tcl
+  set rerouted [thaw_clock_nets $clock_nets $a0_block]
   if {$violations > 0} {
     stage_error "eco_b0: $violations routing violations left in round $round"
   }
@@ -620,15 +614,8 @@ for {set round 1} {1} {incr round} {
       stage_error "pin [$bterm getName] changed"
     }
   }
-  set rerouted 0
-  dict for {name net} $clock_nets {
-    if {[wire_signature $net] ne [dict get $clock_wires $name]} {
-      incr rerouted
-      puts "eco_b0: clock net $name has new wires"
-    }
-  }
   puts "eco_b0: [dict size $locked] locked cells and [llength [$block getBTerms]] pins unchanged;\
- $rerouted of [dict size $clock_nets] clock nets rerouted"
+ $rerouted of [dict size $clock_nets] clock nets differ from A0's wiring"
   unset_dont_touch $dont_touch
 
   # FILL AND EXTRACTION
@@ -653,6 +640,11 @@ for {set round 1} {1} {incr round} {
         lappend misses [format "%s %s slack %.1f ps" $scene [dict get {max setup min hold} $check] $slack]
       }
     }
+  }
+  # Setup at SS under B0_SETUP_GOAL ps is not a miss at sign-off, but it calls for a further round.
+  set slack [sta::worst_slack -scene slow -max]
+  if {$slack >= 0 && $slack < $::env(B0_SETUP_GOAL)} {
+    lappend misses [format "slow setup slack %.1f ps, under the goal of %s ps" $slack $::env(B0_SETUP_GOAL)]
   }
   set over [data_slews eco_b0_round${round}_routed]
   if {[llength $over] > 0} {

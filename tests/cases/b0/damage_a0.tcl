@@ -193,6 +193,29 @@ switch $fault {
     puts [format "b0 fault hold_buffers: %d hold buffers resized to BUFx12f, %.2f%% of the cell area" $count \
       [expr {100 * $hold_area / $cell_area}]]
   }
+  clock_wiring {
+    # The clock net of a port register gets one more wire, 2 um of M5 from its driver's output pin;
+    # every cell, pin and other wire stays as it is.
+    set net [[[port_register] findITerm CLK] getNet]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "[$net getName] has no wire"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    $encoder newPath [[$db getTech] findLayer M5] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr {$y + 2 * $dbu}]
+    $encoder end
+    puts "b0 fault clock_wiring: [$net getName] given 2 um more of M5 at its driver [[$driver getInst] getName]"
+  }
   default {
     error "unknown fault $fault"
   }
