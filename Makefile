@@ -12,7 +12,7 @@ include scripts/b0_checks.mk
 include flow/views.mk
 include flow/b0.mk
 
-.PHONY: all ci function early check-floorplan check-xprop signoff pictures
+.PHONY: all ci function early check-floorplan check-xprop signoff pictures drc-draws
 
 all: flow-place
 
@@ -68,6 +68,29 @@ signoff: flow-finish views
 
 check-xprop:
 	bash scripts/check_xprop.sh
+
+# DRC DRAWS
+# The drc check judges a sample of the die's windows, drawn anew by --seed. Further draws run side
+# by side, each with its own seed and folder, at DRC_CORES cores each, and scripts/drc_windows.py
+# then counts the windows that the draws cover together and prints every draw's markers. A marker
+# in any draw is a failure, as in a sign-off run.
+#   make drc-draws DRC_CONFIG=signoff/kielce_ic_b0.toml DRC_SEEDS="1 2 3 4" DRC_CORES=3
+DRC_CONFIG ?= $(CONFIG)
+DRC_SEEDS ?= 1 2 3 4
+DRC_CORES ?= 3
+DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
+drc-draws:
+	@status=0; pids=; \
+	  for seed in $(DRC_SEEDS); do \
+	    out=build/signoff/drc_$(DRC_NAME)_seed$$seed; mkdir -p build/signoff; \
+	    signoff run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_CORES) --out $$out \
+	      >build/signoff/drc_$(DRC_NAME)_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for seed in $(DRC_SEEDS); do tail -n 1 build/signoff/drc_$(DRC_NAME)_seed$$seed.log; done; \
+	  $(PICTURES_PYTHON) scripts/drc_windows.py $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(DRC_NAME)_seed$(seed)) \
+	    || status=1; \
+	  exit $$status
 
 # PICTURES
 # Layout and cell density of the finished database, for the README and the run records. The DEF is

@@ -86,6 +86,38 @@ proc clock_wire_shapes {net} {
 
 set ::clock_freeze_guides [dict create]
 
+# The router's pin access for the instances of special nets is not written back consistently: with
+# the clock nets special, the route itself ended clean, and the router then stopped with a
+# segmentation fault while it wrote the access points back (dbITerm::setAccessPoint, on A0's
+# database). Every instance's pin access is therefore cleared before a route, so that the router
+# computes all of it again, as on a placed block; no shape changes.
+proc clock_freeze_clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set slots 0
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  # The block's own list is read after the pins' access points are gone, since those were on it.
+  set removed 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr removed
+  }
+  return [list [dict size $masters] $slots $removed]
+}
+
 # Makes each clock net special, with a special wire of the shapes of its namesake in the reference
 # block, and returns how many it made.
 proc freeze_clock_nets {clock_nets reference} {
@@ -136,6 +168,8 @@ proc freeze_clock_nets {clock_nets reference} {
     $net setSpecial
     incr frozen
   }
+  lassign [clock_freeze_clear_pin_access] masters slots removed
+  puts "clock_freeze: pin access cleared on $masters masters ($slots slots), $removed block access points removed"
   return $frozen
 }
 
