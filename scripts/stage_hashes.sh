@@ -2,7 +2,10 @@
 # Prints the SHA-256 of every stage's database and of each text output of a build folder, one file a
 # line, in the order the stages run: A0's flow, A0's views, B0's stage and B0's views. Two builds are
 # compared with diff on these lists. A file that is missing is printed as such and makes the exit
-# status 1, so that a partial build is never taken for a whole one.
+# status 1, so that a partial build is never taken for a whole one. A SPEF holds the date of its
+# writing and a GDS the date of each of its records, so each of those gets a second hash too: of the
+# SPEF without its *DATE line, and of the GDS with the dates of its BGNLIB and BGNSTR records set to
+# zero. Each line is: file, hash, size in bytes, and for those the hash without dates.
 #   bash scripts/stage_hashes.sh BUILD_FOLDER
 set -uo pipefail
 build=${1:?usage: stage_hashes.sh BUILD_FOLDER}
@@ -19,10 +22,30 @@ b0/views/kielce_ic.lef b0/views/kielce_ic.v b0/views/kielce_ic.lvs.v b0/views/ki
 b0/views/kielce_ic.pins.csv b0/views/kielce_ic.sram_power.csv b0/views/kielce_ic.func.sdc
 b0/views/kielce_ic.shift.sdc b0/views/kielce_ic_SS.lib b0/views/kielce_ic_TT.lib b0/views/kielce_ic_FF.lib
 b0/views/kielce_ic.gds"
+# GDS records: a 2-byte length, a 1-byte type and a 1-byte data type. BGNLIB (1) and BGNSTR (5) carry
+# twelve 2-byte date fields, which are set to zero before the hash.
+gds_undated='
+import hashlib, sys
+data = bytearray(open(sys.argv[1], "rb").read())
+at = 0
+while at + 4 <= len(data):
+    length = int.from_bytes(data[at:at + 2], "big")
+    if length < 4:
+        sys.exit("stage_hashes: bad GDS record at byte %d of %s" % (at, sys.argv[1]))
+    if data[at + 2] in (1, 5):
+        data[at + 4:at + length] = bytes(length - 4)
+    at += length
+print(hashlib.sha256(data).hexdigest()[:16])
+'
 status=0
 for file in $files; do
   if [ -f "$build/$file" ]; then
-    printf '%s %s %s\n' "$file" "$(sha256sum <"$build/$file" | cut -c1-16)" "$(stat -c %s "$build/$file")"
+    undated=
+    case $file in
+      *.spef) undated=" undated $(grep -v '^\*DATE ' "$build/$file" | sha256sum | cut -c1-16)" ;;
+      *.gds) undated=" undated $(python3 -c "$gds_undated" "$build/$file")" || status=1 ;;
+    esac
+    printf '%s %s %s%s\n' "$file" "$(sha256sum <"$build/$file" | cut -c1-16)" "$(stat -c %s "$build/$file")" "$undated"
   else
     printf '%s missing\n' "$file"
     status=1
