@@ -2,19 +2,19 @@ name,figure,value
 kielce_ic,bench_hit_blocks_per_kcycle,1000
 kielce_ic,bench_hit_window_end_ns,2745
 kielce_ic,bench_hit_window_start_ns,1569
-kielce_ic,cell_area_um2,8229.35
+kielce_ic,cell_area_um2,8235.6
 kielce_ic,core_area_um2,58393.1
 kielce_ic,die_area_um2,60557.5
 kielce_ic,excepted_endpoints,242
 kielce_ic,exceptions,13
-kielce_ic,hold_slack_ns,0.009099
+kielce_ic,hold_slack_ns,0.010661
 kielce_ic,max_delays_ns,1.176
 kielce_ic,period_ns,1.176
-kielce_ic,power_mw,134.402
-kielce_ic,setup_slack_ns,0.013623
+kielce_ic,power_mw,134.562
+kielce_ic,setup_slack_ns,0.020427
 kielce_ic,synth_cells,41449
-kielce_ic,timed_endpoints,33214
-kielce_ic,wire_length_um,762783
+kielce_ic,timed_endpoints,33222
+kielce_ic,wire_length_um,766067
 kielce_ic_b0,bench_hit_blocks_per_kcycle,1000
 kielce_ic_b0,bench_hit_window_end_ns,2745
 kielce_ic_b0,bench_hit_window_start_ns,1569
