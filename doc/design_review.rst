@@ -11,7 +11,10 @@ that is not covered says what is missing.
 
 DR-1 to DR-15 come from the first review and SR-1 to SR-6 from the second.
 LF-1 to LF-5 were found later, while the RTL, the testbench and the sign-off
-configuration were written, and MF-1 and MF-2 by the protocol models.
+configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
+RB-5 came from a clean build of release 1.0's commit, which failed
+``rebuilt`` for both revisions; they concern the flow, not the RTL, and their
+runs are named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +281,60 @@ configuration were written, and MF-1 and MF-2 by the protocol models.
      - The interface now states that the L2 sends no beat before its
        request's handshake, as the channel rules require. No design change.
      - Not covered by a test, since a compliant L2 never sends such a beat.
+   * - RB-1
+     - Two builds of one commit differed from the clock-tree stage on: its last
+       mirroring step, run in the session of the tree and its repairs, gave 2
+       of about 60,800 cells another orientation in one build. The final
+       database, the functional SDC's reference register and the timing
+       models then differed, and a clean build of release 1.0's commit failed
+       ``rebuilt`` on 4 of 8 views of each revision.
+     - serious
+     - The tree stage writes its database before mirroring, and
+       ``flow/scripts/cts_mirror.tcl`` mirrors the cells on it in a session of
+       its own (25,481 cells, half-perimeter wire length -1.0%).
+     - Run r13, for A0: two builds from empty in two folders give equal
+       databases through detailed routing and an equal final DEF, netlist,
+       SPEF, GDS and text views; the ECO's database differs only in the order
+       of about 20 pin access points. B0 is not yet built on that A0.
+   * - RB-2
+     - A0's ECO and the B0 ECO ran a further round only on a miss, so builds
+       ended at whatever the last round's route left: +3.5 ps (run r12) and
+       +7.5 ps at SS for A0, +2.4 to +11.4 ps for B0.
+     - moderate
+     - Both ECOs repair setup to 20 ps and run a further round while setup at
+       SS is under 10 ps; A0's ECO has up to four rounds, B0's three.
+     - Run r13, for A0: +20.4 ps at SS after four rounds (the goal called the
+       fourth, after +9.5 ps), for one more placed cell, 4 more hold buffers
+       and 0.05 points of SLVT. B0 not yet measured.
+   * - RB-3
+     - B0's route gave new wires to 3 of A0's 4,058 clock nets (run r12), and
+       to 7 in a clean build of release 1.0, although the specification's B0
+       section keeps the clock tree fixed. The stage's own comparison read
+       only the first part of each wire's codes.
+     - serious
+     - Every clock net is held as a special net with A0's shapes through each
+       route of the B0 stage (``flow/scripts/clock_freeze.tcl``), and gets
+       A0's wires back after it. ``make check-b0`` compares every clock net's
+       wires, vias and patches with A0's (check ``clock_wiring``).
+     - ``make check-b0`` fails ``clock_wiring`` on release 1.0's B0 (the 3
+       nets) and ``make check-b0-fault`` on a clock net given 2 um more of M5.
+       Not closed: with the clock nets held, B0's route on run r13's A0 left
+       404 markers, so no B0 has been built with A0's clock wiring yet.
+   * - RB-4
+     - The drc check judges a draw of 124 of the die's 620 windows, so one
+       run leaves most of the die unread.
+     - moderate
+     - ``make drc-draws`` runs further draws with their own seeds and folders,
+       and ``scripts/drc_windows.py`` counts the windows that they cover
+       together and every draw's markers.
+     - Run r13: nine draws on A0, no marker, 314 of
+       the 620 windows covered. None on B0 yet.
+   * - RB-5
+     - Release 1.0's views were copied from one build, which no later build
+       gave again, so its tagged commit could not be signed off from a clean
+       rebuild.
+     - serious
+     - The text views are committed from a build from empty, and a release is
+       one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/ at the
+       release commit.
+     - Not covered yet: the release run of release 1.0.1 is still to be made.

@@ -105,6 +105,14 @@ Timing models            ``views/a0/``         ``views/b0/``         no: B0's bu
 GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
 =======================  ====================  ====================  ===========================
 
+Which build each committed view comes from: A0's text views are from run r13's
+first build from empty (commit 5cef231), and a second build from empty gave
+them byte for byte; only the three timing models changed from release 1.0's.
+B0's are still release 1.0's (run r12), built on run r12's A0: B0 has not yet
+been built on the current A0 (see the README's status), so no committed B0
+view belongs to the current A0, and release 1.0's B0 has new wires on 3 of
+A0's clock nets.
+
 The chip's floorplan and pin assignment serve both revisions. Every other
 view must come from the revision that is built, because the ECO changed 1,219
 instances (release build, run r12) and B0's constraints carry B0's limits. The

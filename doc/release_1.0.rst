@@ -6,6 +6,12 @@ specification's A0 limits, and B0, scripted onto A0's routed database with the
 hold uncertainty of 10 ps and the data-net transition limit of 120 ps of the
 specification's section B0.
 
+A clean build of the release commit later failed ``rebuilt`` for both
+revisions (4 of 8 views each), and release 1.0's B0 fails the clock-wiring
+check added since (3 clock nets with new wires). What was found and changed is
+in run r13's record and the design review table, rows RB-1 to RB-5; these notes
+are otherwise left as they were released.
+
 Release commit and run
 ----------------------
 

@@ -201,3 +201,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after every route; first B0 build failed sign-off on wires written after extraction
      - 33,424 (A0) and 33,549 (B0), after fill and decaps
      - `r12 <r12_release_build.rst>`_
+   * - r13
+     - abe3845 (frozen), flow of 0e989aa (A0) and 1c39d35 (B0)
+     - A0 built twice from empty, equal but for the ECO database's pin access order; A0 signed off with ``--record``; B0 did not route with A0's clock wiring held
+     - +20.4 (A0, SS, sign-off, four ECO rounds)
+     - 0
+     - +10.7 (A0, FF)
+     - 0 at global route
+     - 0 after every A0 route; B0: 404 left after three attempts
+     - 33,425 (A0), after fill and decaps
+     - `r13 <r13_repeatable_build.rst>`_

@@ -7,9 +7,9 @@ cycle from the branch predictor, miss entries that merge requests and keep up to
 critical-sector bypass to the fetch queue. It is one flat block in ASAP7 at
 850 MHz with 24 SRAM macros and about 41,400 cells.
 
-![Layout of kielce_ic from run r12](doc/images/kielce_ic_layout.png)
+![Layout of kielce_ic from run r13](doc/images/kielce_ic_layout.png)
 
-The picture shows run r12's A0 final DEF and GDS, drawn by `make pictures`
+The picture shows run r13's A0 final DEF and GDS (first build), drawn by `make pictures`
 (`scripts/layout_picture.py`). Data macros are amber, tag macros green and
 fill-buffer macros blue, each labelled with its wrapper instance. Standard
 cells are grey on the pale rows, the white margins round the macros are their
@@ -18,107 +18,107 @@ the 195.4 by 310.0 um die.
 
 ## Status
 
-Release 1.0 is **signed off** at commit e4fa2eb, from run r12
-([record](runs/r12_release_build.rst), [release notes](doc/release_1.0.rst)):
-a fresh clone with build/ as an empty folder, in which every A0 stage and
-A0's views were built once, and B0 and its views from that A0 (twice: the
-first B0 build wrote its database after extraction and failed sign-off).
-At the release commit, `make signoff SIGNOFF_FLAGS=--release` redid no stage
-and ran both revisions' own checks and sign-off runs on that build:
+Release 1.0 (commit e4fa2eb, run r12, [release notes](doc/release_1.0.rst))
+is the last release. A clean build of its commit later failed `rebuilt` for
+both revisions, because its views were one build's and the clock-tree stage
+did not repeat, and its B0 has new wires on 3 of A0's clock nets. Release
+1.0.1 is to close that; it is **not made yet**. Figures below come from run
+r13 ([record](runs/r13_repeatable_build.rst)) at commits 0e989aa to 5cef231,
+unless a row says otherwise.
 
-- A0 (`signoff/kielce_ic.toml`): `SIGNOFF PASS kielce_ic: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, and the four own scripts passed
-- B0 (`signoff/kielce_ic_b0.toml`): `SIGNOFF PASS kielce_ic_b0: 30 passed; not applicable: lock, antenna, levels, faults` (frozen 6 of 6 and equiv against A0 among them), and `make check-b0` (11 checks) and scan shift on B0's netlist passed
+Closed since release 1.0:
+- A0 builds repeatably. The clock tree's mirroring step runs in a session of
+  its own on the written tree database (`flow/scripts/cts_mirror.tcl`). Two
+  builds of A0 from empty in two folders gave equal databases at every stage
+  through detailed routing, and an equal final DEF, netlist, SPEF (but its
+  date line), GDS (but its dates) and every text view. One difference is named:
+  the ECO's database holds about 20 of its 36,132 pin access points in
+  another order (the router's threads); nothing else in it differs, and no
+  view or check reads that order. The stage hashes of both builds are in the
+  record, from `scripts/stage_hashes.sh`.
+- A0's setup margin. The ECO repairs setup to 20 ps and runs a further round
+  while setup at SS is under 10 ps: run r13 needed four rounds and ended at
+  +20.4 ps (run r12: +3.5 ps), for one more placed cell, 4 more hold
+  buffers (6.85% of the cell area, against 6.84%) and SLVT 7.58% (7.53%).
+- A0 sign-off on run r13's first build, with `--record`: `SIGNOFF PASS
+  kielce_ic: 29 passed; not applicable: frozen, antenna, levels, faults,
+  record`, with `lock` 2 of 2 and `rebuilt` 8 of 8 against the views
+  committed in 5cef231, and the four own scripts passed.
+- DRC beyond one draw on A0 (`make drc-draws`, `scripts/drc_windows.py`):
+  nine draws on run r13's A0 (the sign-off run's and seeds 1 to 8, 2 cores
+  each) all passed with no judged marker, and cover 314 of the die's 620
+  windows together, about half; the macros, black boxes in the GDS, take 41%
+  of the die.
+- B0's clock wiring: the B0 stage holds every clock net as a special net with
+  A0's shapes through each route and gives it A0's wires back
+  (`flow/scripts/clock_freeze.tcl`), and `make check-b0` compares every clock
+  net's wires, vias and patches with A0's (`clock_wiring`). The check fails on
+  release 1.0's B0 (the 3 nets) and on the bad input of `make check-b0-fault`.
 
-In both runs `lock` is not applicable, because the clone has no copy of the
-locked limits' source beside it; `signoff lock` in the working checkout passes.
-B0's figures were first written into [runs/signoff.csv](runs/signoff.csv) by a
-sign-off run with `--record`, which also passed, since the command takes
-`--record` and `--release` only in separate runs. signoff/pending is empty.
+Open:
+- **B0 is not built on the current A0, and not signed off at this commit.**
+  With the clock nets held, B0's route on run r13's A0 stopped at 404 markers
+  that a reroute of 17,225 nets around them left as they were; without the
+  hold, the same route stopped twice on DRT-1231 (a pin without an access
+  point), which run r12's B0 never met, and then stuck at 706 markers. The
+  cause in the new A0 database is not found. B0's committed views and rows of
+  runs/signoff.csv are still release 1.0's, built on run r12's A0, so `make
+  signoff` at this commit fails for B0. B0's repeatability, its setup goal of
+  10 ps, its clock-wiring figure and its DRC draws are not measured.
+- Release 1.0.1's release run (one `make signoff SIGNOFF_FLAGS=--release`
+  from an empty build folder at the release commit) waits for B0.
+- Weaknesses that stay listed: the order queue's unreachable last slot and the
+  two surviving mutants (doc/verification.rst), the RTL check's 584 compare
+  points that rest on random simulation, and the SRAMs' typical-only timing
+  and planning power figures, which make every SRAM path and the power and IR
+  figures estimates.
 
 The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze.
+specification's section RTL freeze. signoff/pending is empty, and no locked
+limit misstates the requirements.
 
-Closed:
-- Specification, interface, design review table, verification notes, protocol
-  models, integration notes and release notes ([doc/](doc/)).
-- Two Murphi models of the miss rules (`make model`): both pass, and each fails
-  with one rule broken at a time.
-- RTL of every unit, lint-clean at MISS_ENTRIES 12, 16 and 24, frozen.
-- Self-checking testbench from the specification: twelve runs pass on the RTL;
-  the workload gives 1000 hit blocks per kcycle. Mutants 30 of 30 and 18 of 20
-  caught (both survivors argued in doc/verification.rst), coverage 99.7% of
-  lines and 99.2% of branches, all in CI.
-- Constraints for the `func` and `shift` modes, and B0's own for both modes
-  with the specification's B0 hold uncertainty and data transition limit.
-- Every stage from synthesis to the GDS as our own OpenROAD stages, the ECO on
-  A0's routed database in up to three rounds, and the B0 ECO
-  (`flow/scripts/eco_b0.tcl`, `make flow-b0`) scripted onto A0's final
-  database: 1,219 changed instances (2.00% of 60,806) in run r12, with every
-  clock-tree cell, flop, macro and pin locked. Since commit 06db655 its
-  database and DEF are the ones written before the last extraction: the wires
-  that extraction had reordered failed routing, drc and lvs in run r12's
-  first B0 build.
-- Hand-off views of both revisions (`make views`, `make views-b0`): GDS, LEF,
-  Liberty at SS, TT and FF (each written with one corner loaded, from
-  constraints without driving cells), netlists, SPEF, SDC by mode, pin order
-  and SRAM power figures. The text views are committed in views/a0 and views/b0
-  from run r12, and both sign-off runs found them equal to the build.
-- Own checks: scan shift through all 8 chains (on A0's and B0's netlists),
-  four-state reset check, SLVT share, hold-buffer share, clock-gated share,
-  port-register skew, insertion delay and clock-net transition, floorplan and
-  scan targets, B0 against A0 (changes against 4% of the base, macros and
-  flops in place, clock tree unchanged, port-register skew and insertion delay
-  unchanged), the DEF wire-end script; each seen to fail on a bad input.
-- CI (`make ci`) passes on a clean clone of commit e4fa2eb: 7 of 7 steps,
-  about 15 minutes. The later commit changes documents only.
-
-Open and listed (details in the [release notes](doc/release_1.0.rst)):
-- Two builds of one commit on one machine, at the same thread counts, differ
-  in the clock-tree stage alone: two cells of about 60,800 get another
-  orientation in its last mirroring step, while every other stage, given the
-  same input database, repeats byte for byte (run r12). The final database and
-  the layout-dependent views therefore differ from build to build: the
-  functional SDC's reference register for the port budgets and the timing
-  models' figures. The committed views are run r12's; a later build can fail
-  `[[rebuilt]]` on them. The cause inside the stage is not found.
-- A0's setup margin at SS is 3.5 ps in run r12 (7.5 ps in run r9).
-- B0's route gave new wires to 3 of A0's 4,058 clock nets, although none was
-  ripped up; their cells, places and sinks are A0's.
-- Weaknesses that stay listed: the order queue's unreachable last slot and the
-  two surviving mutants (doc/verification.rst), the RTL check's 584 compare
-  points that rest on random simulation, DRC on 124 of the die's 620 windows,
-  and the SRAMs' typical-only timing and planning power figures, which make
-  every SRAM path and the power and IR figures estimates.
+Closed before release 1.0, and still true: the specification, interface,
+design review table, verification notes, protocol models and integration notes
+([doc/](doc/)); the two Murphi models of the miss rules (`make model`, not in
+CI); the RTL of every unit, lint-clean at MISS_ENTRIES 12, 16 and 24; the
+self-checking testbench (twelve runs, 1000 hit blocks per kcycle, mutants 30
+of 30 and 18 of 20, coverage 99.7% of lines and 99.2% of branches, in CI);
+constraints for both modes of both revisions; every stage from synthesis to
+the GDS as our own OpenROAD stages; the hand-off views of both revisions; and
+the own checks, each seen to fail on a bad input. CI (`make ci`) passed on a
+clean clone of e4fa2eb in about 15 minutes.
 
 ## Targets against results
 
-A0 and B0 figures are from run r12's release sign-off runs at commit e4fa2eb,
-unless the row says otherwise. B0's own limits (hold uncertainty 10 ps, data
-transition 120 ps) are in its SDCs.
+A0's figures are from run r13's sign-off run with `--record` on its first build
+(A0 of commit 0e989aa, views of 5cef231) and its own scripts. B0's are release
+1.0's (run r12, commit e4fa2eb), on run r12's A0: B0 is not yet built on the
+current A0. B0's own limits (hold uncertainty 10 ps, data transition 120 ps)
+are in its SDCs.
 
-| Target | Specification | A0 | B0 |
+| Target | Specification | A0 (run r13) | B0 (run r12, on run r12's A0) |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +3.5 ps at SS, +181.2 ps at TT, +230.2 ps at FF | +11.4 ps at SS, +179.9 ps at TT, +227.5 ps at FF |
-| Hold | A0: 5 ps uncertainty; B0: 10 ps | +29.3 ps at SS, +17.4 ps at TT, +11.0 ps at FF in both modes | +22.7 ps at SS, +12.1 ps at TT, +5.6 ps at FF in both modes |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +20.4 ps at SS, +180.2 ps at TT, +226.2 ps at FF | +11.4 ps at SS, +179.9 ps at TT, +227.5 ps at FF |
+| Hold | A0: 5 ps uncertainty; B0: 10 ps | +29.1 ps at SS, +17.5 ps at TT, +10.7 ps at FF in both modes | +22.7 ps at SS, +12.1 ps at TT, +5.6 ps at FF in both modes |
 | Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sdc, constrained and slack checks pass | same |
 | Max transition, data | A0: 160 ps; B0: 120 ps | electrical check passes in both modes at SS, TT and FF | electrical check passes; worst data net 108.2 ps at SS (B0 survey) |
-| Max transition, clock | 100 ps | 83.0 ps worst on any clock-net pin at SS (targets script) | 83.1 ps (targets script on B0) |
-| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | 21.8 ps at SS, 16.6 ps at FF; mean insertion 423.0 ps at SS | 22.0 ps at SS, 16.5 ps at FF; 422.9 ps (check-b0) |
-| SLVT share | at most 35% of cells | 7.53% of 60,782 cells (targets script) | 7.45% of 61,751 (check-b0) |
-| Hold buffers | under 10% of cell area | 6.84% (7,729 buffers) | 6.76% (7,746 buffers) |
+| Max transition, clock | 100 ps | 83.1 ps worst on any clock-net pin at SS (targets script) | 83.1 ps (targets script on B0) |
+| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | 21.0 ps at SS, 18.2 ps at FF; mean insertion 424.8 ps at SS | 22.0 ps at SS, 16.5 ps at FF; 422.9 ps (check-b0) |
+| SLVT share | at most 35% of cells | 7.58% of 60,783 cells (targets script) | 7.45% of 61,751 (check-b0) |
+| Hold buffers | under 10% of cell area | 6.85% (7,733 buffers) | 6.76% (7,746 buffers) |
 | B0 changes | at most 4% of A0's instances | n/a | 2.00%: 969 added, 250 resized, 0 moved |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | frozen from A0 |
-| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass | same |
+| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 9 DRC draws in all, no marker | same (one draw) |
 | Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS | 2.12% (14.9 mV) on VDD, 1.97% on VSS |
 | Power | workload at TT | 134.6 mW, mostly in the SRAMs | 134.6 mW |
-| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,302 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,295 ps |
+| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,295 ps |
 | Clock gating | throughout | 91.8% of 6,383 flops behind 569 clock gates | the same gates (clock tree frozen) |
 | Throughput | one block per cycle on hits, 16 fills outstanding | 1000 blocks per kcycle with 24 fills outstanding | same RTL, B0 proved equal to A0 |
 | Latency | grant sector and redirected hit within 5 cycles | asserted in every testbench run; all pass | same |
-| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at synthesis; 60,782 placed cells | 61,751 standard cells |
+| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at synthesis; 60,783 placed cells | 61,751 standard cells |
 
-### B0 ECO (run r12)
+### B0 ECO (run r12, release 1.0)
 
 Instances changed against A0's 60,806 standard cells and macros: 969 added
 (1.59%), 250 resized (0.41%), 0 moved (0.00%), 2.00% in all. A0's database
@@ -151,10 +151,12 @@ the four-state check with its bad inputs. Other targets:
 | Target | What it does |
 |---|---|
 | `make flow-place` | synthesis, floorplan, power grid, taps, global placement, scan, detailed placement under build/flow |
-| `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-finish` | clock tree and repair, global routing and repair, detailed routing with fill and extraction, the ECO on the routed database (repair from extracted parasitics in rounds), the final database and GDS |
+| `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-finish` | clock tree and repair (then mirroring, in a session of its own), global routing and repair, detailed routing with fill and extraction, the ECO on the routed database (repair from extracted parasitics in rounds), the final database and GDS |
 | `make flow-b0` | the B0 ECO on A0's final database into build/b0, with B0's figures before and after at SS and FF in both modes |
 | `make b0-survey`, `make setup-paths` | A0's final database under B0's constraints, counted by class; the 20 worst setup paths of each mode |
-| `make check-b0`, `check-b0-fault` | B0 against A0: changed instances against 4% of the base, macros and flops in place, SLVT and hold-buffer caps, port-register skew and insertion delay unchanged; and the same check on seven bad inputs |
+| `make check-b0`, `check-b0-fault` | B0 against A0: changed instances against 4% of the base, macros and flops in place, clock-tree cells and every clock net's wiring unchanged, SLVT and hold-buffer caps, port-register skew and insertion delay unchanged; and the same check on eight bad inputs |
+| `make drc-draws` | further draws of the drc check, each with its own `--seed` and folder, side by side (DRC_CONFIG, DRC_SEEDS, DRC_CORES), and the windows that they cover together with every draw's markers (`scripts/drc_windows.py`) |
+| `bash scripts/stage_hashes.sh BUILD` | the hash of every stage's database and view of a build folder, for comparing two builds |
 | `make signoff` | every stage of A0 to the GDS, the hand-off views, A0's own scripts and `signoff run signoff/kielce_ic.toml`; beside it the B0 ECO and B0's views, then `make check-b0`, scan shift on B0's netlist and `signoff run signoff/kielce_ic_b0.toml` (hours from empty). `SIGNOFF_FLAGS`, `A0_SIGNOFF_FLAGS` and `B0_SIGNOFF_FLAGS` pass `--record` (renews that revision's rows of runs/signoff.csv) or `--release`, one of them a run |
 | `make function` | the testbench, coverage and mutants through `signoff` |
 | `make early` | `signoff run --early` on the placed database |
