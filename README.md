@@ -33,8 +33,9 @@ Closed since release 1.0:
   through detailed routing, and an equal final DEF, netlist, SPEF (but its
   date line), GDS (but its dates) and every text view. One difference is named:
   the ECO's database holds about 20 of its 36,132 pin access points in
-  another order (the router's threads); nothing else in it differs, and no
-  view or check reads that order. The stage hashes of both builds are in the
+  another order (the router's threads); a dump of its instances, guides,
+  vias and access points, and the equal DEF, netlist, SPEF and GDS, showed no
+  other difference, and no view or check reads that order. The stage hashes of both builds are in the
   record, from `scripts/stage_hashes.sh`.
 - A0's setup margin. The ECO repairs setup to 20 ps and runs a further round
   while setup at SS is under 10 ps: run r13 needed four rounds and ended at
