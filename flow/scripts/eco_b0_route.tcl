@@ -1,9 +1,15 @@
 # DETAILED ROUTE OF A B0 ROUND
-# B0's own copy of the ECO route (eco_route.tcl, which A0's ECO keeps using), with three changes
-# after run r11, whose first B0 round ended with 649 violations after five attempts, two of which
-# had stopped on DRT-1231 (a pin without an access point on an untouched net):
-# - An attempt that stops on DRT-1231 destroys the wires of the nets that the message names and runs
-#   again, but it does not count among the attempts that end with markers; at most six such stops.
+# B0's own copy of the ECO route (eco_route.tcl, which A0's ECO keeps using), with four changes
+# after runs r11 and r13:
+# - Every attempt is a session of the router of its own (flow/scripts/eco_b0_drt.tcl) on the
+#   database that this stage writes for it, and this stage reads the routed wires back. The router
+#   reads the design at its first call in a session and does not see wires destroyed in the
+#   database later, so attempts in one session repeated the same markers (run r13's B0: 404 markers
+#   in attempts 2 and 3, after the wires of 17,225 nets around them had been destroyed; a new
+#   session of the router on the database they wrote found none).
+# - An attempt that stops on DRT-1231 (a pin without an access point on an untouched net) destroys
+#   the wires of the nets that the message names and runs again, but it does not count among the
+#   attempts that end with markers; at most six such stops.
 # - After an attempt that ends with markers, the next one routes again not only the nets that the
 #   markers name, but every net of a cell within B0_RIP_REACH um of a marker, because a marker
 #   against a cell or an obstruction names only one net. Clock nets are never among them.
@@ -11,7 +17,7 @@
 #   destroyed, and the block is routed from the guides that global routing keeps, as a whole route
 #   is. The clock nets keep their wires. The log says so, and the run record must list it, because
 #   it routes again nets that no change reached.
-# Each attempt's marker report is kept, with its count by violation type.
+# Each attempt's marker report and router log are kept, with the markers' count by violation type.
 set b0_rip_reach [expr {[info exists ::env(B0_RIP_REACH)] ? $::env(B0_RIP_REACH) : 2.0}]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,6 +32,57 @@ proc b0_destroy_wire {net} {
 
 proc b0_signal_net {net} {
   return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+# Runs one attempt of the router in a session of its own and returns its exit code: 0 when it wrote
+# the routed database, 2 when the route stopped.
+proc b0_drt_session {in out report options log} {
+  set ::env(B0_DRT_IN) $in
+  set ::env(B0_DRT_OUT) $out
+  set ::env(B0_DRT_REPORT) $report
+  set ::env(B0_DRT_OPTIONS) $options
+  file delete -force $out $report
+  set code 0
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $::b0_drt_script \
+    >& $log} message options_dict]} {
+    set status [dict get $options_dict -errorcode]
+    if {[lindex $status 0] ne "CHILDSTATUS"} {
+      stage_error "the router's session did not run: $message"
+    }
+    set code [lindex $status 2]
+  }
+  return $code
+}
+
+# Replaces the wire of every signal net that is not held (the clock nets are special through the
+# route) with its namesake's in the routed database, and returns how many nets it took. Wires carry
+# vias by their index, so the two blocks must hold the same vias in the same order.
+proc b0_import_wires {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set source [[$db getChip] getBlock]
+  set own_vias [lmap via [$::block getVias] {$via getName}]
+  set routed_vias [lmap via [$source getVias] {$via getName}]
+  if {$own_vias ne $routed_vias} {
+    stage_error "the routed database has other vias ([llength $routed_vias]) than the stage's ([llength $own_vias])"
+  }
+  set taken 0
+  foreach net [$::block getNets] {
+    if {![b0_signal_net $net]} {
+      continue
+    }
+    set routed [$source findNet [$net getName]]
+    if {$routed eq "NULL"} {
+      stage_error "net [$net getName] is not in the routed database"
+    }
+    b0_destroy_wire $net
+    if {[$routed getWire] ne "NULL"} {
+      [odb::dbWire_create $net] append [$routed getWire]
+    }
+    incr taken
+  }
+  odb::dbDatabase_destroy $db
+  return $taken
 }
 
 # Cells by 10 um bins, for the nets near a marker.
@@ -58,6 +115,9 @@ proc b0_marker_summary {markers attempt} {
   puts "$::stage: attempt $attempt markers by type: [join $parts {, }]"
 }
 
+set b0_drt_dir $::env(FLOW_DIR)/drt
+set b0_drt_script [file dirname [info script]]/eco_b0_drt.tcl
+file mkdir $b0_drt_dir
 set route_attempts 0
 set access_stops 0
 set marker_attempts 0
@@ -68,15 +128,22 @@ while {1} {
   if {$full_route} {
     set route_options {}
   }
-  utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$route_options} \
-    route_message]
-  set route_log [utl::teeStringEnd]
-  if {$route_failed} {
+  set attempt_name round${round}_attempt$route_attempts
+  set drt_log $::env(FLOW_DIR)/logs/${stage}_drt_$attempt_name.log
+  write_db $b0_drt_dir/in.odb
+  set route_code [b0_drt_session $b0_drt_dir/in.odb $b0_drt_dir/out.odb $reports/${stage}_drc.rpt $route_options \
+    $drt_log]
+  set channel [open $drt_log]
+  set route_log [read $channel]
+  close $channel
+  foreach line [regexp -all -inline -line {^(?:eco_b0_drt:|\[ERROR).*$} $route_log] {
+    puts "$stage: router: $line"
+  }
+  if {$route_code != 0} {
     set blocked [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     incr access_stops
-    if {[llength $blocked] == 0 || $access_stops > 6} {
-      error "$stage: detailed route failed in attempt $route_attempts: $route_message"
+    if {$route_code != 2 || [llength $blocked] == 0 || $access_stops > 6} {
+      stage_error "$stage: detailed route failed in attempt $route_attempts (exit $route_code, log $drt_log)"
     }
     foreach {line pin} $blocked {
       # The message gives the name as the database holds it, brackets escaped.
@@ -94,6 +161,9 @@ while {1} {
     }
     continue
   }
+
+  set taken [b0_import_wires $b0_drt_dir/out.odb]
+  puts "$stage: attempt $route_attempts routed in a session of its own, wires of $taken nets read back"
 
   # MARKERS
   set channel [open $reports/${stage}_drc.rpt]
@@ -180,5 +250,6 @@ while {1} {
   puts "$stage: [dict size $ripped] nets routed again, $named named by the markers and the rest on cells\
  within $b0_rip_reach um of them"
 }
+file delete -force $b0_drt_dir/in.odb $b0_drt_dir/out.odb
 puts "$stage: $violations routing violations after $route_attempts route attempts\
  ($access_stops stopped on DRT-1231[expr {$full_route ? {, the last a full route of data nets} : {}}])"
