@@ -410,6 +410,10 @@ set spef $::env(B0_START_SPEF)
 for {set round 1} {1} {incr round} {
   remove_fillers
   if {$round > 1} {
+    # The data nets' wires as the last route left them, before extraction ordered them again
+    # (flow/scripts/eco_b0_route.tcl); the clock nets get A0's at every route.
+    set taken [b0_import_wires $b0_drt_dir/routed.odb $clock_nets]
+    puts "eco_b0: round $round starts from the wires of $taken data nets as routed in round [expr {$round - 1}]"
     set_dont_touch $dont_touch
     load_parasitics $spef
     set over [data_slews eco_b0_round$round]

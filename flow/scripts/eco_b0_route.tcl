@@ -54,10 +54,11 @@ proc b0_drt_session {in out report options log} {
   return $code
 }
 
-# Replaces the wire of every signal net that is not held (the clock nets are special through the
-# route) with its namesake's in the routed database, and returns how many nets it took. Wires carry
-# vias by their index, so the two blocks must hold the same vias in the same order.
-proc b0_import_wires {path} {
+# Replaces the wire of every signal net that is neither special nor in keep (the clock nets, which
+# are special through the route) with its namesake's in the routed database, and returns how many
+# nets it took. Wires carry vias by their index, so the two blocks must hold the same vias in the
+# same order.
+proc b0_import_wires {path keep} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
   set source [[$db getChip] getBlock]
@@ -68,7 +69,7 @@ proc b0_import_wires {path} {
   }
   set taken 0
   foreach net [$::block getNets] {
-    if {![b0_signal_net $net]} {
+    if {![b0_signal_net $net] || [dict exists $keep [$net getName]]} {
       continue
     }
     set routed [$source findNet [$net getName]]
@@ -162,7 +163,7 @@ while {1} {
     continue
   }
 
-  set taken [b0_import_wires $b0_drt_dir/out.odb]
+  set taken [b0_import_wires $b0_drt_dir/out.odb $eco_route_keep]
   puts "$stage: attempt $route_attempts routed in a session of its own, wires of $taken nets read back"
 
   # MARKERS
@@ -250,6 +251,10 @@ while {1} {
   puts "$stage: [dict size $ripped] nets routed again, $named named by the markers and the rest on cells\
  within $b0_rip_reach um of them"
 }
-file delete -force $b0_drt_dir/in.odb $b0_drt_dir/out.odb
+# The routed database is kept for the next round: extraction orders every wire again, and the
+# router read such wires with zero-length segments and then stopped with a segmentation fault
+# (run r14's second round), so the next round takes the data nets' wires from it first.
+file delete -force $b0_drt_dir/in.odb
+file rename -force $b0_drt_dir/out.odb $b0_drt_dir/routed.odb
 puts "$stage: $violations routing violations after $route_attempts route attempts\
  ($access_stops stopped on DRT-1231[expr {$full_route ? {, the last a full route of data nets} : {}}])"
