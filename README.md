@@ -57,15 +57,13 @@ Closed since release 1.0:
   release 1.0's B0 (the 3 nets) and on the bad input of `make check-b0-fault`.
 
 Open:
-- **B0 is not built on the current A0, and not signed off at this commit.**
-  With the clock nets held, B0's route on run r13's A0 stopped at 404 markers
-  that a reroute of 17,225 nets around them left as they were; without the
-  hold, the same route stopped twice on DRT-1231 (a pin without an access
-  point), which run r12's B0 never met, and then stuck at 706 markers. The
-  cause in the new A0 database is not found. B0's committed views and rows of
-  runs/signoff.csv are still release 1.0's, built on run r12's A0, so `make
-  signoff` at this commit fails for B0. B0's repeatability, its setup goal of
-  10 ps, its clock-wiring figure and its DRC draws are not measured.
+- B0 is built and signed off on run r13's first A0 build (run r14,
+  [record](runs/r14_b0_and_release.rst)): the B0 stage now runs every route
+  attempt in a router session of its own, since the router does not see wires
+  destroyed in the database after its first call in a session. `SIGNOFF PASS
+  kielce_ic_b0: 30 passed`, with `rebuilt` 8 of 8 against the views of
+  this commit; setup +16.6 ps at SS, hold +5.3 ps at FF; 1,209 changed
+  instances (1.99%); 0 of 4,060 clock nets with wiring other than A0's.
 - Release 1.0.1's release run (one `make signoff SIGNOFF_FLAGS=--release`
   from an empty build folder at the release commit) waits for B0.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
