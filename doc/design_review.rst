@@ -13,7 +13,8 @@ DR-1 to DR-15 come from the first review and SR-1 to SR-6 from the second.
 LF-1 to LF-5 were found later, while the RTL, the testbench and the sign-off
 configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
 RB-5 came from a clean build of release 1.0's commit, which failed
-``rebuilt`` for both revisions; they concern the flow, not the RTL, and their
+``rebuilt`` for both revisions, and RB-6 and RB-7 from the B0 stage's first
+builds on the repeatable A0; they concern the flow, not the RTL, and their
 runs are named in the last column.
 
 .. list-table::
@@ -295,7 +296,9 @@ runs are named in the last column.
      - Run r13, for A0: two builds from empty in two folders give equal
        databases through detailed routing and an equal final DEF, netlist,
        SPEF, GDS and text views; the ECO's database differs only in the order
-       of about 20 pin access points. B0 is not yet built on that A0.
+       of about 20 pin access points. Run r14, for B0 on those two A0 builds:
+       equal DEF, netlist, SPEF and GDS but their dates, and equal text
+       views; B0's database differs in 42 bytes whose content was not found.
    * - RB-2
      - A0's ECO and the B0 ECO ran a further round only on a miss, so builds
        ended at whatever the last round's route left: +3.5 ps (run r12) and
@@ -305,7 +308,9 @@ runs are named in the last column.
        SS is under 10 ps; A0's ECO has up to four rounds, B0's three.
      - Run r13, for A0: +20.4 ps at SS after four rounds (the goal called the
        fourth, after +9.5 ps), for one more placed cell, 4 more hold buffers
-       and 0.05 points of SLVT. B0 not yet measured.
+       and 0.05 points of SLVT. Run r14, for B0: +16.6 ps at SS after three
+       rounds (+2.5 and -17.7 ps after the first two), for 13 added and 59
+       resized cells in the setup repairs; 1.99% changed instances in all.
    * - RB-3
      - B0's route gave new wires to 3 of A0's 4,058 clock nets (run r12), and
        to 7 in a clean build of release 1.0, although the specification's B0
@@ -318,8 +323,8 @@ runs are named in the last column.
        wires, vias and patches with A0's (check ``clock_wiring``).
      - ``make check-b0`` fails ``clock_wiring`` on release 1.0's B0 (the 3
        nets) and ``make check-b0-fault`` on a clock net given 2 um more of M5.
-       Not closed: with the clock nets held, B0's route on run r13's A0 left
-       404 markers, so no B0 has been built with A0's clock wiring yet.
+       Run r14: B0 built with every clock net held; ``clock_wiring`` passes
+       with 0 of 4,060 nets changed, in both builds.
    * - RB-4
      - The drc check judges a draw of 124 of the die's 620 windows, so one
        run leaves most of the die unread.
@@ -328,7 +333,8 @@ runs are named in the last column.
        and ``scripts/drc_windows.py`` counts the windows that they cover
        together and every draw's markers.
      - Run r13: nine draws on A0, no marker, 314 of
-       the 620 windows covered. None on B0 yet.
+       the 620 windows covered. Run r14: nine draws on B0, no
+       marker, 315 of the 620 windows covered.
    * - RB-5
      - Release 1.0's views were copied from one build, which no later build
        gave again, so its tagged commit could not be signed off from a clean
@@ -337,4 +343,28 @@ runs are named in the last column.
      - The text views are committed from a build from empty, and a release is
        one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/ at the
        release commit.
-     - Not covered yet: the release run of release 1.0.1 is still to be made.
+     - Run r14: release 1.0.1's release run, one ``make signoff
+       SIGNOFF_FLAGS=--release`` in a fresh clone of aa42b41 with an empty
+       build/, gave SIGNOFF PASS for both revisions, ``rebuilt`` 8 of 8 each.
+   * - RB-6
+     - The B0 stage ran every route attempt in one OpenROAD session. The
+       router reads the design only at its first call in a session and does
+       not see wires destroyed in the database later, so after a stop on
+       DRT-1231 the next two attempts repeated the same 404 markers, and B0
+       did not route on run r13's A0.
+     - serious
+     - Each attempt is a router session of its own
+       (``flow/scripts/eco_b0_drt.tcl``) on a database that the stage writes,
+       and the stage reads the routed wires back.
+     - Run r14: a new session on the stuck database found 0 markers and kept
+       all 60,430 data nets' wires; B0 then routed every round with 0
+       markers, in two builds.
+   * - RB-7
+     - With each attempt in its own session, B0's second round gave the
+       router the database after extraction, whose reordered wires it read
+       with zero-length segments before a segmentation fault.
+     - serious
+     - Each round keeps its routed database, and the next round starts from
+       its data nets' wires.
+     - Run r14: rounds 2 and 3 routed at their first attempt, with no such
+       segment read, in two builds.

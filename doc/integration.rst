@@ -106,19 +106,17 @@ GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
 =======================  ====================  ====================  ===========================
 
 Which build each committed view comes from: A0's text views are from run r13's
-first build from empty (commit 5cef231), and a second build from empty gave
-them byte for byte; only the three timing models changed from release 1.0's.
-B0's are still release 1.0's (run r12), built on run r12's A0: B0 has not yet
-been built on the current A0 (see the README's status), so no committed B0
-view belongs to the current A0, and release 1.0's B0 has new wires on 3 of
-A0's clock nets.
+first build from empty (commit 5cef231), and B0's from B0 built on that A0 at
+commit fdc5ee7 (run r14, commit aa42b41). Release 1.0.1's release run, a
+build from empty at aa42b41, gave every one of them byte for byte, and a
+second B0 build did too. B0 keeps A0's wiring on all 4,060 clock nets.
 
 The chip's floorplan and pin assignment serve both revisions. Every other
-view must come from the revision that is built, because the ECO changed 1,219
-instances (release build, run r12) and B0's constraints carry B0's limits. The
-mean clk insertion delay moved by at most 0.1 ps, the mean ring_clk insertion
-by 1.5 ps and the port registers' spread by at most 0.2 ps at SS and FF
-(``make check-b0`` on run r12), so a chip clock tree balanced to one revision
+view must come from the revision that is built, because the ECO changed 1,209
+instances (release 1.0.1, run r14) and B0's constraints carry B0's limits. The
+mean clk insertion delay moved by at most 0.3 ps, the mean ring_clk insertion
+by 0.2 ps and the port registers' spread by at most 0.4 ps at SS and FF
+(``make check-b0`` on run r14), so a chip clock tree balanced to one revision
 serves the other.
 
 Pins

@@ -10,7 +10,8 @@ A clean build of the release commit later failed ``rebuilt`` for both
 revisions (4 of 8 views each), and release 1.0's B0 fails the clock-wiring
 check added since (3 clock nets with new wires). What was found and changed is
 in run r13's record and the design review table, rows RB-1 to RB-5; these notes
-are otherwise left as they were released.
+are otherwise left as they were released. Release 1.0.1 (its release notes,
+run r14) closes those rows.
 
 Release commit and run
 ----------------------

@@ -211,3 +211,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after every A0 route; B0: 404 left after three attempts
      - 33,425 (A0), after fill and decaps
      - `r13 <r13_repeatable_build.rst>`_
+   * - r14
+     - abe3845 (frozen), flow of fdc5ee7 (B0) and aa42b41 (release)
+     - B0 built on run r13's two A0 builds and signed off with ``--record``; release 1.0.1's run from empty at aa42b41 gave SIGNOFF PASS for A0 and B0
+     - +16.6 (B0, SS, sign-off, three rounds); A0 +20.4
+     - 0
+     - +5.3 (B0, FF); A0 +10.7
+     - 0 at global route
+     - 0 after every B0 route; 9 DRC draws on B0, no marker
+     - 33,425 (A0) and 33,546 (B0), after fill and decaps
+     - `r14 <r14_b0_and_release.rst>`_

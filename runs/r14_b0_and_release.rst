@@ -112,3 +112,134 @@ FF      shift  +1,149.2 ps     +1,149.2 ps     +5.7 ps        +5.3 ps        120
 
 The FF net "over" at 120.0 ps is over by less than the survey's 0.1 ps
 rounding.
+
+B0 sign-off on build 1
+----------------------
+
+``scripts/signoff.sh`` with ``SIGNOFF_CONFIG=signoff/kielce_ic_b0.toml``,
+``SIGNOFF_FLAGS=--record`` and B0's own scripts, at 6 cores, after the text
+views were copied into views/b0 (``make views-text-b0``; only the three
+timing models differed from release 1.0's):
+
+::
+
+    PASS b0 (make check-b0, exit 0)
+    PASS scan_shift_b0 (make check-scan-shift SCAN_NETLIST=build/b0/final.v ...)
+    SIGNOFF PASS kielce_ic_b0: 30 passed; not applicable: antenna, levels, faults, record (exit 0)
+
+``lock`` passed 1 of 1 and ``rebuilt`` 8 of 8. ``make check-b0`` passed all 12
+of its checks, among them ``clock_wiring``: "0 (limit 0 nets), 4060 nets of
+clk and ring_clk with A0's wires and vias, 0 without wires in A0". Sign-off
+figures (report.json of that run):
+
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+Setup WNS, func        +16.6 ps    +179.6 ps   +227.7 ps
+Hold WNS, func         +24.4 ps    +12.7 ps    +5.3 ps
+Setup WNS, shift       +1,125.1    +1,140.8    +1,149.2
+Hold WNS, shift        +24.4 ps    +12.7 ps    +5.3 ps
+=====================  ==========  ==========  ==========
+
+Cell area 8,357.1 um2 of 61,733 placed cells, wire 767,646 um, power 134.6 mW
+at TT, static IR drop 2.12% (14.9 mV), clock skew 67.9 ps, port registers
+within 21.3 ps of the mean. The B0 rows of runs/signoff.csv are this run's
+(commit aa42b41, with views/b0).
+
+Repeatability of B0
+-------------------
+
+Run r13's second A0 build was moved to commit fdc5ee7 as well, and ``make
+flow-b0 views-b0`` ran there (beside build 1's sign-off run; 2,353 s for the
+stage). Its log gives the same lines as build 1's, round for round, including
+the DRT-1231 stop in round 1. ``scripts/stage_hashes.sh`` on both folders
+(B0's part; A0's part is run r13's table):
+
+==================================  ================  ================  ==========================
+File                                Build 1           Build 2           Equal
+==================================  ================  ================  ==========================
+b0/final.odb                        10df54914ed60977  4e68a27c220fc97f  no: 42 bytes, see below
+b0/final.def                        f4dfce2a8c44325a  f4dfce2a8c44325a  yes
+b0/final.v                          5a76162dec19042d  5a76162dec19042d  yes
+b0/final.spef                       bc214ded44dc3655  6cafd4178c5daa38  date line only (ac4d40c0884cc8b5)
+b0/final.gds                        922afadf3342184d  b351a2dba4e584c6  dates only (8d24fe9efadf1ab1)
+b0/views/kielce_ic.lef              bb9d8dae7650fdc4  bb9d8dae7650fdc4  yes
+b0/views/kielce_ic.v                5a76162dec19042d  5a76162dec19042d  yes
+b0/views/kielce_ic.lvs.v            d4f10391c350507b  d4f10391c350507b  yes
+b0/views/kielce_ic.spef             c5fb7093d4033fe2  36e0efbb6ce6e6d7  date line only (ac4d40c0884cc8b5)
+b0/views/kielce_ic.pins.csv         794238ee95c2a2fc  794238ee95c2a2fc  yes
+b0/views/kielce_ic.sram_power.csv   71eb1152603e29f5  71eb1152603e29f5  yes
+b0/views/kielce_ic.func.sdc         4d90ed99d778a5d6  4d90ed99d778a5d6  yes
+b0/views/kielce_ic.shift.sdc        e9343c88862bb6b8  e9343c88862bb6b8  yes
+b0/views/kielce_ic_SS.lib           a21f49ca368202e2  a21f49ca368202e2  yes
+b0/views/kielce_ic_TT.lib           a5d2b2685b2f55b2  a5d2b2685b2f55b2  yes
+b0/views/kielce_ic_FF.lib           98ec431cb7b3def3  98ec431cb7b3def3  yes
+b0/views/kielce_ic.gds              922afadf3342184d  b351a2dba4e584c6  dates only (8d24fe9efadf1ab1)
+==================================  ================  ================  ==========================
+
+B0's two databases differ in 42 bytes, in two places about 136 kB apart near
+byte 60,327,000 of 196,858,004. A comparison in OpenROAD of the two found
+every one of the 223,307 instances equal in master, location, orientation and
+status, every one of the 64,583 nets equal in its wire code for code, its
+guides, its special wires and its flags, and the block's access points (none)
+and every pin's preferred access points equal; clearing every pin access in
+both left the 42 bytes as they were. What they hold was not found. The DEF,
+netlist, SPEF without its date, GDS without its dates and every text view are
+equal, and those are what the views and the checks read.
+
+DRC draws on B0
+---------------
+
+``make drc-draws DRC_CONFIG=signoff/kielce_ic_b0.toml`` on build 1's B0:
+seeds 1 to 4 at 2 cores each while the release run's A0 stages ran, then
+seeds 5 to 8 at 1 core each. With the draw of build 1's sign-off run
+(``scripts/drc_windows.py`` over all nine folders):
+
+::
+
+    run                                      verdict   markers  windows   new
+    kielce_ic_b0                             pass            0      121   121
+    drc_kielce_ic_b0_seed1                   pass            0      122    55
+    drc_kielce_ic_b0_seed2                   pass            0      122    38
+    drc_kielce_ic_b0_seed3                   pass            0      121    24
+    drc_kielce_ic_b0_seed4                   pass            0      121    20
+    drc_kielce_ic_b0_seed5                   pass            0      123    24
+    drc_kielce_ic_b0_seed6                   pass            0      120     9
+    drc_kielce_ic_b0_seed7                   pass            0      120    14
+    drc_kielce_ic_b0_seed8                   pass            0      122    10
+    drc_windows: 315 of 620 windows (20 x 31) covered by 9 runs; 0 runs with a drc failure or a judged marker
+
+Each draw passed gds/wires, gds/cells and the deck with no judged marker.
+Together they cover 315 of the die's 620 windows, about half, as on A0 (314);
+the macros, black boxes in the GDS, take 41% of the die, and later draws add
+fewer new windows each (10 for the ninth). The draws ran on build 1's GDS.
+The release build's B0 GDS is compared with it in section Release run.
+
+Release run
+-----------
+
+A fresh clone of commit aa42b41 (B0's views and csv rows above) at
+/work/rel101, beside the working checkout, with build/ an empty folder: one
+``make signoff SIGNOFF_FLAGS=--release``, started 08:35 and ended with exit 0
+about 3 h 10 min later. Stage wall times: synthesis 112 + 6 s, floorplan 7,
+power grid 69, taps 6, global placement 215, scan 10, placement 29, clock tree
+563, mirroring 45, global routing 303, detailed routing 896, ECO 2,553 (four
+rounds, as in build 1), finishing 78, GDS 11, B0 stage 2,651 (three rounds,
+beside A0's sign-off run). Verdicts:
+
+::
+
+    SIGNOFF PASS kielce_ic: 30 passed; not applicable: frozen, antenna, levels, faults (exit 0)
+    SIGNOFF PASS kielce_ic_b0: 31 passed; not applicable: antenna, levels, faults (exit 0)
+
+with ``lock`` 2 of 2 and 1 of 1, ``rebuilt`` 8 of 8 and ``record`` 18 of 18
+for each revision, and every own check passed. Against build 1
+(``scripts/stage_hashes.sh``): every A0 database through detailed routing,
+the final DEF and netlist and every text view of both revisions are equal;
+each SPEF differs only in its date line and each GDS only in its dates; B0's
+final database is byte-equal to build 1's, so the B0 draws above ran on the
+release build's layout (the GDS without dates is equal). A0's ECO database
+differs from build 1's in 12 bytes; every instance, wire, guide and the 36,131
+access points, in order, are equal. runs/signoff.csv was not recorded from
+the release run, which takes ``--release`` alone; it stays build 1's, and the
+release run's ``record`` check found every figure within 2%.

@@ -18,13 +18,14 @@ the 195.4 by 310.0 um die.
 
 ## Status
 
-Release 1.0 (commit e4fa2eb, run r12, [release notes](doc/release_1.0.rst))
-is the last release. A clean build of its commit later failed `rebuilt` for
-both revisions, because its views were one build's and the clock-tree stage
-did not repeat, and its B0 has new wires on 3 of A0's clock nets. Release
-1.0.1 is to close that; it is **not made yet**. Figures below come from run
-r13 ([record](runs/r13_repeatable_build.rst)) at commits 0e989aa to 5cef231,
-unless a row says otherwise.
+Release 1.0.1 (commit aa42b41, run r14, [release notes](doc/release_1.0.1.rst))
+is the last release. One `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of aa42b41 with an empty build folder built every stage of A0 and B0
+and gave `SIGNOFF PASS kielce_ic: 30 passed` and `SIGNOFF PASS kielce_ic_b0:
+31 passed`, with `lock`, `rebuilt` 8 of 8 and `record` passing for both and
+every own check passing. Figures below come from that run and from runs r13
+and r14 ([r13](runs/r13_repeatable_build.rst), [r14](runs/r14_b0_and_release.rst)),
+unless a row says otherwise. Release 1.0 (commit e4fa2eb) is superseded.
 
 Closed since release 1.0:
 - A0 builds repeatably. The clock tree's mirroring step runs in a session of
@@ -55,17 +56,28 @@ Closed since release 1.0:
   (`flow/scripts/clock_freeze.tcl`), and `make check-b0` compares every clock
   net's wires, vias and patches with A0's (`clock_wiring`). The check fails on
   release 1.0's B0 (the 3 nets) and on the bad input of `make check-b0-fault`.
+- B0 on the repeatable A0 (run r14): the B0 stage runs every route attempt
+  in a router session of its own, since the router does not see wires
+  destroyed in the database after its first call in a session, and each
+  further round starts from the routed, not the extracted, wires. B0 routed
+  every round with 0 markers, 0 of 4,060 clock nets got wiring other than
+  A0's, setup at SS ended at +16.6 ps after three rounds, and 1,209
+  instances changed (1.99%). Two B0 builds gave equal DEF, netlist, text
+  views, SPEF and GDS but their dates; the release run's B0 database is
+  byte-equal to the committed build's.
+- DRC draws on B0: nine draws, no marker, 315 of the 620 windows.
+- Release 1.0.1 from one invocation from empty, as above.
 
 Open:
-- B0 is built and signed off on run r13's first A0 build (run r14,
-  [record](runs/r14_b0_and_release.rst)): the B0 stage now runs every route
-  attempt in a router session of its own, since the router does not see wires
-  destroyed in the database after its first call in a session. `SIGNOFF PASS
-  kielce_ic_b0: 30 passed`, with `rebuilt` 8 of 8 against the views of
-  this commit; setup +16.6 ps at SS, hold +5.3 ps at FF; 1,209 changed
-  instances (1.99%); 0 of 4,060 clock nets with wiring other than A0's.
-- Release 1.0.1's release run (one `make signoff SIGNOFF_FLAGS=--release`
-  from an empty build folder at the release commit) waits for B0.
+- Databases that differ in a few bytes between builds: A0's ECO database (12
+  bytes between the committed build and the release build, about 375,000 in
+  pin access order between run r13's two builds) and B0's (42 bytes between
+  run r14's two B0 builds; none in the release build). What the small
+  differences hold was not found; no view or check reads them.
+- B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
+  repair works on placement estimates (routing took back up to 38 ps in a
+  round).
+- DRC draws cover about half of the die's windows on each revision.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
   two surviving mutants (doc/verification.rst), the RTL check's 584 compare
   points that rest on random simulation, and the SRAMs' typical-only timing
@@ -86,50 +98,50 @@ of 30 and 18 of 20, coverage 99.7% of lines and 99.2% of branches, in CI);
 constraints for both modes of both revisions; every stage from synthesis to
 the GDS as our own OpenROAD stages; the hand-off views of both revisions; and
 the own checks, each seen to fail on a bad input. CI (`make ci`) passed on a
-clean clone of e4fa2eb in about 15 minutes.
+clean clone of e4fa2eb in about 15 minutes, and on clean clones of later commits since.
 
 ## Targets against results
 
-A0's figures are from run r13's sign-off run with `--record` on its first build
-(A0 of commit 0e989aa, views of 5cef231) and its own scripts. B0's are release
-1.0's (run r12, commit e4fa2eb), on run r12's A0: B0 is not yet built on the
-current A0. B0's own limits (hold uncertainty 10 ps, data transition 120 ps)
+Sign-off figures are release 1.0.1's release run (run r14, commit aa42b41),
+which equal those of the committed build (run r13's A0 and run r14's B0 on
+it); the own scripts' figures are from the same runs. B0's own limits (hold uncertainty 10 ps, data transition 120 ps)
 are in its SDCs.
 
-| Target | Specification | A0 (run r13) | B0 (run r12, on run r12's A0) |
+| Target | Specification | A0 (release 1.0.1) | B0 (release 1.0.1) |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +20.4 ps at SS, +180.2 ps at TT, +226.2 ps at FF | +11.4 ps at SS, +179.9 ps at TT, +227.5 ps at FF |
-| Hold | A0: 5 ps uncertainty; B0: 10 ps | +29.1 ps at SS, +17.5 ps at TT, +10.7 ps at FF in both modes | +22.7 ps at SS, +12.1 ps at TT, +5.6 ps at FF in both modes |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +20.4 ps at SS, +180.2 ps at TT, +226.2 ps at FF | +16.6 ps at SS, +179.6 ps at TT, +227.7 ps at FF |
+| Hold | A0: 5 ps uncertainty; B0: 10 ps | +29.1 ps at SS, +17.5 ps at TT, +10.7 ps at FF in both modes | +24.4 ps at SS, +12.7 ps at TT, +5.3 ps at FF in both modes |
 | Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sdc, constrained and slack checks pass | same |
-| Max transition, data | A0: 160 ps; B0: 120 ps | electrical check passes in both modes at SS, TT and FF | electrical check passes; worst data net 108.2 ps at SS (B0 survey) |
+| Max transition, data | A0: 160 ps; B0: 120 ps | electrical check passes in both modes at SS, TT and FF | electrical check passes; worst data net 111.8 ps at SS (B0 survey) |
 | Max transition, clock | 100 ps | 83.1 ps worst on any clock-net pin at SS (targets script) | 83.1 ps (targets script on B0) |
-| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | 21.0 ps at SS, 18.2 ps at FF; mean insertion 424.8 ps at SS | 22.0 ps at SS, 16.5 ps at FF; 422.9 ps (check-b0) |
-| SLVT share | at most 35% of cells | 7.58% of 60,783 cells (targets script) | 7.45% of 61,751 (check-b0) |
+| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | 21.0 ps at SS, 18.2 ps at FF; mean insertion 424.8 ps at SS | 21.3 ps at SS, 18.3 ps at FF; 425.1 ps (check-b0) |
+| SLVT share | at most 35% of cells | 7.58% of 60,783 cells (targets script) | 7.50% of 61,733 (check-b0) |
 | Hold buffers | under 10% of cell area | 6.85% (7,733 buffers) | 6.76% (7,746 buffers) |
-| B0 changes | at most 4% of A0's instances | n/a | 2.00%: 969 added, 250 resized, 0 moved |
+| B0 changes | at most 4% of A0's instances | n/a | 1.99%: 950 added, 259 resized, 0 moved; 0 of 4,060 clock nets rewired |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | frozen from A0 |
-| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 9 DRC draws in all, no marker | same (one draw) |
+| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 9 DRC draws in all, no marker | same; 9 DRC draws in all, no marker |
 | Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS | 2.12% (14.9 mV) on VDD, 1.97% on VSS |
 | Power | workload at TT | 134.6 mW, mostly in the SRAMs | 134.6 mW |
-| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,295 ps |
+| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,339 ps |
 | Clock gating | throughout | 91.8% of 6,383 flops behind 569 clock gates | the same gates (clock tree frozen) |
 | Throughput | one block per cycle on hits, 16 fills outstanding | 1000 blocks per kcycle with 24 fills outstanding | same RTL, B0 proved equal to A0 |
 | Latency | grant sector and redirected hit within 5 cycles | asserted in every testbench run; all pass | same |
-| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at synthesis; 60,783 placed cells | 61,751 standard cells |
+| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at synthesis; 60,783 placed cells | 61,733 standard cells |
 
-### B0 ECO (run r12, release 1.0)
+### B0 ECO (run r14, release 1.0.1)
 
-Instances changed against A0's 60,806 standard cells and macros: 969 added
-(1.59%), 250 resized (0.41%), 0 moved (0.00%), 2.00% in all. A0's database
+Instances changed against A0's 60,807 standard cells and macros: 950 added
+(1.56%), 259 resized (0.43%), 0 moved (0.00%), 1.99% in all. A0's database
 under B0's constraints (before) and B0 (after), one corner and one mode a
-session:
+session (B0 survey of run r14's first build; the release build's B0 database
+is byte-equal):
 
 | Corner | Mode | Setup WNS before | after | Hold WNS before | after | Worst data net before | after |
 |---|---|---|---|---|---|---|---|
-| SS | func | +3.5 ps | +11.4 ps | +24.3 ps | +22.7 ps | 127.8 ps (141 nets over 120 ps) | 108.2 ps |
-| SS | shift | +1,125.1 ps | +1,125.1 ps | +24.3 ps | +22.7 ps | 127.8 ps | 108.2 ps |
-| FF | func | +230.2 ps | +227.5 ps | +6.0 ps | +5.6 ps | 121.9 ps (1 net over) | 103.4 ps |
-| FF | shift | +1,149.2 ps | +1,149.2 ps | +6.0 ps | +5.6 ps | 121.9 ps | 103.4 ps |
+| SS | func | +20.4 ps | +16.6 ps | +24.1 ps | +24.4 ps | 127.8 ps (150 nets over 120 ps) | 111.8 ps |
+| SS | shift | +1,125.1 ps | +1,125.1 ps | +24.1 ps | +24.4 ps | 127.8 ps | 111.8 ps |
+| FF | func | +226.2 ps | +227.7 ps | +5.7 ps | +5.3 ps | 120.0 ps (1 net over by under 0.1 ps) | 105.1 ps |
+| FF | shift | +1,149.2 ps | +1,149.2 ps | +5.7 ps | +5.3 ps | 120.0 ps | 105.1 ps |
 
 ## Building and testing
 
@@ -151,7 +163,7 @@ the four-state check with its bad inputs. Other targets:
 |---|---|
 | `make flow-place` | synthesis, floorplan, power grid, taps, global placement, scan, detailed placement under build/flow |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-finish` | clock tree and repair (then mirroring, in a session of its own), global routing and repair, detailed routing with fill and extraction, the ECO on the routed database (repair from extracted parasitics in rounds), the final database and GDS |
-| `make flow-b0` | the B0 ECO on A0's final database into build/b0, with B0's figures before and after at SS and FF in both modes |
+| `make flow-b0` | the B0 ECO on A0's final database into build/b0 (each route attempt in a router session of its own, clock nets held with A0's wiring), with B0's figures before and after at SS and FF in both modes |
 | `make b0-survey`, `make setup-paths` | A0's final database under B0's constraints, counted by class; the 20 worst setup paths of each mode |
 | `make check-b0`, `check-b0-fault` | B0 against A0: changed instances against 4% of the base, macros and flops in place, clock-tree cells and every clock net's wiring unchanged, SLVT and hold-buffer caps, port-register skew and insertion delay unchanged; and the same check on eight bad inputs |
 | `make drc-draws` | further draws of the drc check, each with its own `--seed` and folder, side by side (DRC_CONFIG, DRC_SEEDS, DRC_CORES), and the windows that they cover together with every draw's markers (`scripts/drc_windows.py`) |
