@@ -5,7 +5,10 @@
 # status 1, so that a partial build is never taken for a whole one. A SPEF holds the date of its
 # writing and a GDS the date of each of its records, so each of those gets a second hash too: of the
 # SPEF without its *DATE line, and of the GDS with the dates of its BGNLIB and BGNSTR records set to
-# zero. Each line is: file, hash, size in bytes, and for those the hash without dates.
+# zero. A database gets a second hash too, of a copy written without its pin access points
+# (scripts/odb_without_access_points.tcl): the router orders the points' pin lists as its threads
+# finish, and the copy shows whether two builds differ in anything else. Each line is: file, hash,
+# size in bytes, and for those the hash without dates or without access points.
 #   bash scripts/stage_hashes.sh BUILD_FOLDER
 set -uo pipefail
 build=${1:?usage: stage_hashes.sh BUILD_FOLDER}
@@ -38,12 +41,24 @@ while at + 4 <= len(data):
 print(hashlib.sha256(data).hexdigest()[:16])
 '
 status=0
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+here=$(cd "$(dirname "$0")" && pwd)
 for file in $files; do
   if [ -f "$build/$file" ]; then
     undated=
     case $file in
       *.spef) undated=" undated $(grep -v '^\*DATE ' "$build/$file" | sha256sum | cut -c1-16)" ;;
       *.gds) undated=" undated $(python3 -c "$gds_undated" "$build/$file")" || status=1 ;;
+      *.odb)
+        if ODB_IN="$build/$file" ODB_OUT="$scratch/copy.odb" openroad -no_init -no_splash -exit -threads 1 \
+            "$here/odb_without_access_points.tcl" >"$scratch/copy.log" 2>&1 && [ -s "$scratch/copy.odb" ]; then
+          undated=" no_access_points $(sha256sum <"$scratch/copy.odb" | cut -c1-16)"
+        else
+          undated=" no_access_points failed"
+          status=1
+        fi
+        rm -f "$scratch/copy.odb" ;;
     esac
     printf '%s %s %s%s\n' "$file" "$(sha256sum <"$build/$file" | cut -c1-16)" "$(stat -c %s "$build/$file")" "$undated"
   else

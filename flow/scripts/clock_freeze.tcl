@@ -91,8 +91,18 @@ set ::clock_freeze_guides [dict create]
 # segmentation fault while it wrote the access points back (dbITerm::setAccessPoint, on A0's
 # database). Every instance's pin access is therefore cleared before a route, so that the router
 # computes all of it again, as on a placed block; no shape changes.
+# The access points are destroyed in the order of the block's table, lowest id first, and only
+# then are the pins' emptied lists cleared. The database keeps the freed slots in a list in the
+# order they were freed, and the pins' own lists hold their points in the order that the router's
+# threads gave them in A0: destroyed pin by pin, two B0 builds on two A0 builds differed in 42
+# bytes of that list (run r15).
 proc clock_freeze_clear_pin_access {} {
   set block [ord::get_db_block]
+  set removed 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr removed
+  }
   set masters [dict create]
   set slots 0
   foreach inst [$block getInsts] {
@@ -108,12 +118,6 @@ proc clock_freeze_clear_pin_access {} {
         }
       }
     }
-  }
-  # The block's own list is read after the pins' access points are gone, since those were on it.
-  set removed 0
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-    incr removed
   }
   return [list [dict size $masters] $slots $removed]
 }
@@ -169,7 +173,7 @@ proc freeze_clock_nets {clock_nets reference} {
     incr frozen
   }
   lassign [clock_freeze_clear_pin_access] masters slots removed
-  puts "clock_freeze: pin access cleared on $masters masters ($slots slots), $removed block access points removed"
+  puts "clock_freeze: pin access cleared on $masters masters ($slots slots), $removed access points removed"
   return $frozen
 }
 

@@ -86,8 +86,9 @@ Open:
 
 The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze. signoff/pending is empty, and no locked
-limit misstates the requirements.
+specification's section RTL freeze. signoff/pending holds one row, the
+project's own and marked 'tool:', for the access points of A0's ECO database
+(see Open); no locked limit misstates the requirements.
 
 Closed before release 1.0, and still true: the specification, interface,
 design review table, verification notes, protocol models and integration notes
