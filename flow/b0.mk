@@ -22,7 +22,7 @@ B0_ENV = FLOW_DIR=$(B0_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(B0_SDC) PLAT
 # The B0 constraints source A0's flow and functional constraints, so all three are inputs. The SPEF
 # is written with A0's eco.odb, which final.odb follows, so it is hashed but not a prerequisite.
 B0_INPUTS = $(B0_START_DB) $(B0_SDC) $(FLOW_SDC) $(SYNTH_SDC) $(FLOW_SCRIPTS)/eco_b0.tcl \
-  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/eco_b0_drt.tcl $(FLOW_SCRIPTS)/clock_freeze.tcl $(FLOW_SCRIPTS)/b0_def.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
+  $(FLOW_SCRIPTS)/eco_b0_route.tcl $(FLOW_SCRIPTS)/eco_b0_drt.tcl $(FLOW_SCRIPTS)/clock_freeze.tcl $(FLOW_SCRIPTS)/pin_access.tcl $(FLOW_SCRIPTS)/b0_def.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl \
   $(FLOW_ROOT)/scripts/def_wire_ends.py
 
 $(B0_DIR)/eco_b0.hash: $(B0_INPUTS) flow-force

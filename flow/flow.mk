@@ -174,10 +174,16 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb ;
 $(FLOW_DIR)/eco.spef: $(FLOW_DIR)/eco.odb ;
 
+# The ECO's database is then written again without the router's pin access points, whose order
+# follows its threads (flow/scripts/eco_pin_access.tcl, run r16).
 $(FLOW_DIR)/eco.odb: private FLOW_THREADS := 14
-$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl,$(ECO_SETTINGS)))
+$(eval $(call flow_hash,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_SDC) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/fill_extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/eco_pin_access.tcl $(FLOW_SCRIPTS)/pin_access.tcl,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call flow_openroad,eco,$(ECO_SETTINGS))
+	@env $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco_pin_access.tcl \
+	  >$(FLOW_DIR)/logs/eco_pin_access.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/eco_pin_access.log; rm -f $(FLOW_DIR)/eco.odb; exit 1; }
+	@grep -h '^eco_pin_access:' $(FLOW_DIR)/logs/eco_pin_access.log
 
 # The GDS is streamed by the platform's merge script, with a layer file whose LEF paths count from
 # the build folder, where the DEF is.

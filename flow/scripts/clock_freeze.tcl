@@ -90,37 +90,10 @@ set ::clock_freeze_guides [dict create]
 # the clock nets special, the route itself ended clean, and the router then stopped with a
 # segmentation fault while it wrote the access points back (dbITerm::setAccessPoint, on A0's
 # database). Every instance's pin access is therefore cleared before a route, so that the router
-# computes all of it again, as on a placed block; no shape changes.
-# The access points are destroyed in the order of the block's table, lowest id first, and only
-# then are the pins' emptied lists cleared. The database keeps the freed slots in a list in the
-# order they were freed, and the pins' own lists hold their points in the order that the router's
-# threads gave them in A0: destroyed pin by pin, two B0 builds on two A0 builds differed in 42
-# bytes of that list (run r15).
-proc clock_freeze_clear_pin_access {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-    incr removed
-  }
-  set masters [dict create]
-  set slots 0
-  foreach inst [$block getInsts] {
-    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    $inst setPinAccessIdx -1
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set slot 0} {$slot < $slots} {incr slot} {
-          $mpin clearPinAccess $slot
-        }
-      }
-    }
-  }
-  return [list [dict size $masters] $slots $removed]
-}
+# computes all of it again, as on a placed block; no shape changes. A0's finished database holds no
+# access point (flow/scripts/eco_pin_access.tcl), so the first clearing finds none; later ones
+# clear what B0's own routes computed. The order of the clearing is in flow/scripts/pin_access.tcl.
+source [file dirname [info script]]/pin_access.tcl
 
 # Makes each clock net special, with a special wire of the shapes of its namesake in the reference
 # block, and returns how many it made.
@@ -172,7 +145,7 @@ proc freeze_clock_nets {clock_nets reference} {
     $net setSpecial
     incr frozen
   }
-  lassign [clock_freeze_clear_pin_access] masters slots removed
+  lassign [clear_pin_access] masters slots removed
   puts "clock_freeze: pin access cleared on $masters masters ($slots slots), $removed access points removed"
   return $frozen
 }
