@@ -13,9 +13,10 @@ DR-1 to DR-15 come from the first review and SR-1 to SR-6 from the second.
 LF-1 to LF-5 were found later, while the RTL, the testbench and the sign-off
 configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
 RB-5 came from a clean build of release 1.0's commit, which failed
-``rebuilt`` for both revisions, and RB-6 and RB-7 from the B0 stage's first
-builds on the repeatable A0; they concern the flow, not the RTL, and their
-runs are named in the last column.
+``rebuilt`` for both revisions, RB-6 and RB-7 from the B0 stage's first
+builds on the repeatable A0, and RB-8 to RB-10 from run r15, after release
+1.0.1; they concern the flow, not the RTL, and their runs are named in the
+last column.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,33 @@ runs are named in the last column.
        its data nets' wires.
      - Run r14: rounds 2 and 3 routed at their first attempt, with no such
        segment read, in two builds.
+   * - RB-8
+     - B0's database differed between builds in 42 bytes: the B0 stage freed
+       the access point table pin by pin, in the order the router's threads
+       had given A0's pins, and the database keeps its freed slots in that
+       order.
+     - minor
+     - ``flow/scripts/clock_freeze.tcl`` destroys every access point in the
+       order of the block's table, then clears the pins' emptied lists.
+     - Run r15: the clearing alone on run r13's two A0 databases gives 42
+       differing bytes with the old order and none with the new; B0 rebuilt
+       at commit 95142d2 on both A0 builds: byte-equal databases, and B0 signed off there with ``rebuilt`` 8 of 8.
+   * - RB-9
+     - A0's ECO database differs between builds in its access point table
+       (12 bytes between run r13's first build and the release build, 375,222
+       between run r13's two builds): the router lists each point's pins, and
+       numbers new points, in the order its threads finish.
+     - minor
+     - Not designed out: the database has no call that reorders a point's pin
+       list. ``scripts/stage_hashes.sh`` hashes each database also without
+       access points; signoff/pending lists it as a 'tool:' row.
+     - Run r15: the copies without access points of all three ECO databases
+       are byte-equal; a copy with one instance moved by 54 database units
+       differs.
+   * - RB-10
+     - runs/signoff.csv held the committed build's figures, not figures
+       recorded on the release build.
+     - minor
+     - ``--record`` runs of both revisions on the release build.
+     - Run r15: both passed, and the csv they wrote is byte-equal to the
+       committed one.

@@ -20,6 +20,13 @@ committed, and each sign-off run compares them with the ones it has just built.
 The GDS, netlists and SPEF are built, not committed, and the release notes give
 their checksums.
 
+Two builds of one commit give equal views, DEF and netlists, and a GDS and SPEF
+equal but for their dates. The databases are not handed off: A0's final
+database differs between builds in the order of the router's pin access points
+alone, and B0's database keeps no access point, so a tool that routes it again
+computes pin access anew. ``scripts/stage_hashes.sh`` prints a hash of each
+database without its access points for comparing two builds.
+
 =============================  =================================================
 File                           Contents
 =============================  =================================================

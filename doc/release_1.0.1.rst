@@ -6,6 +6,13 @@ specification's A0 limits and B0 at its section B0's, from one build from
 empty that signs off both and that repeats. The RTL is release 1.0's (frozen
 at abe3845); no limit or check was eased.
 
+After this release, run r15 (`record <../runs/r15_database_differences.rst>`__)
+found what the small database differences listed below hold: the access
+point table, in the router's thread order for A0 (a 'tool:' row in
+signoff/pending) and in the order the B0 stage freed it for B0 (taken out
+at commit 95142d2). It also recorded runs/signoff.csv on this release's own
+build, byte-equal to the committed file.
+
 Release commit and run
 ----------------------
 

@@ -221,3 +221,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after every B0 route; 9 DRC draws on B0, no marker
      - 33,425 (A0) and 33,546 (B0), after fill and decaps
      - `r14 <r14_b0_and_release.rst>`_
+   * - r15
+     - abe3845 (frozen), flow of 95142d2
+     - The database differences between builds named (access point table); B0 rebuilt at 95142d2 on run r13's two A0 builds; both revisions signed off again with ``--record``; csv recorded on release 1.0.1's build; DRC draws on the release build
+     - +16.6 (B0, SS, sign-off); A0 +20.4
+     - 0
+     - +5.3 (B0, FF); A0 +10.7
+     - 0 at global route
+     - 0 after every B0 route; one more B0 draw on the release build (seed 9), no marker; B0 323 of 620 windows
+     - 33,425 (A0) and 33,546 (B0), after fill and decaps
+     - `r15 <r15_database_differences.rst>`_

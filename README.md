@@ -27,6 +27,34 @@ every own check passing. Figures below come from that run and from runs r13
 and r14 ([r13](runs/r13_repeatable_build.rst), [r14](runs/r14_b0_and_release.rst)),
 unless a row says otherwise. Release 1.0 (commit e4fa2eb) is superseded.
 
+After the release, run r15 ([r15](runs/r15_database_differences.rst), commit
+95142d2 and on) named every byte in which two builds' databases differ, took
+B0's difference out, and signed off both revisions again at commit 95142d2
+on run r13's first build (A0 as built, B0 rebuilt): `SIGNOFF PASS kielce_ic:
+29 passed` and `SIGNOFF PASS kielce_ic_b0: 30 passed` with `--record`,
+every own check passing, every figure equal to the release run's. Since
+release 1.0.1:
+- What the databases' differences hold. A0's ECO and final databases differ
+  between builds only in the access point table: the router lists each
+  point's instance pins, and numbers new points, in the order its threads
+  finish (12 bytes between run r13's first build and the release build,
+  375,222 between run r13's two builds). `scripts/stage_hashes.sh` now hashes
+  each database also without its access points, and those hashes are equal
+  for all three builds. The order cannot be reset through the database's
+  calls and is a 'tool:' row in signoff/pending.
+- B0's 42 bytes were the order of the access point table's free slots, which
+  the B0 stage freed pin by pin in A0's thread order. It now frees them in the
+  table's order (`flow/scripts/clock_freeze.tcl`), and B0 rebuilt on run
+  r13's two A0 builds gave byte-equal databases.
+- runs/signoff.csv recorded on the release build: `--record` runs of both
+  revisions in the release build's folder passed and wrote a csv byte-equal
+  to the committed one.
+- B0's setup margin by path group: +16.6 ps at SS, 6.6 ps over the ECO's
+  10 ps goal and 3.4 ps under its 20 ps repair aim, limited by the merge tag
+  to the prefetch order queue (15 of the 20 worst paths).
+- DRC on the release build: one further B0 draw (seed 9) passed with no
+  marker, and B0's ten draws cover 323 of the die's 620 windows.
+
 Closed since release 1.0:
 - A0 builds repeatably. The clock tree's mirroring step runs in a session of
   its own on the written tree database (`flow/scripts/cts_mirror.tcl`). Two
@@ -69,15 +97,18 @@ Closed since release 1.0:
 - Release 1.0.1 from one invocation from empty, as above.
 
 Open:
-- Databases that differ in a few bytes between builds: A0's ECO database (12
-  bytes between the committed build and the release build, about 375,000 in
-  pin access order between run r13's two builds) and B0's (42 bytes between
-  run r14's two B0 builds; none in the release build). What the small
-  differences hold was not found; no view or check reads them.
+- A0's ECO and final databases hold their access points in the router's
+  thread order, so they differ between builds in that table alone (signoff/
+  pending, 'tool:' row `repeatability:eco_access_points`; the hashes without
+  access points are equal). No view or check reads the points. Commit
+  718519f writes A0's ECO database again without its access points, cleared
+  in the table's order (`flow/scripts/eco_pin_access.tcl`); two builds of it
+  from empty have not yet been compared, so the row stands.
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back up to 38 ps in a
   round).
-- DRC draws cover about half of the die's windows on each revision.
+- DRC draws cover about half of the die's windows on each revision (A0 314,
+  B0 323 of 620); further draws add few new windows each.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
   two surviving mutants (doc/verification.rst), the RTL check's 584 compare
   points that rest on random simulation, and the SRAMs' typical-only timing
@@ -168,7 +199,7 @@ the four-state check with its bad inputs. Other targets:
 | `make b0-survey`, `make setup-paths` | A0's final database under B0's constraints, counted by class; the 20 worst setup paths of each mode |
 | `make check-b0`, `check-b0-fault` | B0 against A0: changed instances against 4% of the base, macros and flops in place, clock-tree cells and every clock net's wiring unchanged, SLVT and hold-buffer caps, port-register skew and insertion delay unchanged; and the same check on eight bad inputs |
 | `make drc-draws` | further draws of the drc check, each with its own `--seed` and folder, side by side (DRC_CONFIG, DRC_SEEDS, DRC_CORES), and the windows that they cover together with every draw's markers (`scripts/drc_windows.py`) |
-| `bash scripts/stage_hashes.sh BUILD` | the hash of every stage's database and view of a build folder, for comparing two builds |
+| `bash scripts/stage_hashes.sh BUILD` | the hash of every stage's database and view of a build folder, for comparing two builds, with second hashes of each SPEF without its date, each GDS without its dates and each database without its pin access points (`scripts/odb_without_access_points.tcl`) |
 | `make signoff` | every stage of A0 to the GDS, the hand-off views, A0's own scripts and `signoff run signoff/kielce_ic.toml`; beside it the B0 ECO and B0's views, then `make check-b0`, scan shift on B0's netlist and `signoff run signoff/kielce_ic_b0.toml` (hours from empty). `SIGNOFF_FLAGS`, `A0_SIGNOFF_FLAGS` and `B0_SIGNOFF_FLAGS` pass `--record` (renews that revision's rows of runs/signoff.csv) or `--release`, one of them a run |
 | `make function` | the testbench, coverage and mutants through `signoff` |
 | `make early` | `signoff run --early` on the placed database |
