@@ -18,16 +18,16 @@ kielce_ic,wire_length_um,766067
 kielce_ic_b0,bench_hit_blocks_per_kcycle,1000
 kielce_ic_b0,bench_hit_window_end_ns,2745
 kielce_ic_b0,bench_hit_window_start_ns,1569
-kielce_ic_b0,cell_area_um2,8357.11
+kielce_ic_b0,cell_area_um2,8354.56
 kielce_ic_b0,core_area_um2,58393.1
 kielce_ic_b0,die_area_um2,60557.5
 kielce_ic_b0,excepted_endpoints,242
 kielce_ic_b0,exceptions,13
-kielce_ic_b0,hold_slack_ns,0.005252
+kielce_ic_b0,hold_slack_ns,0.005251
 kielce_ic_b0,max_delays_ns,1.176
 kielce_ic_b0,period_ns,1.176
-kielce_ic_b0,power_mw,134.596
-kielce_ic_b0,setup_slack_ns,0.016589
+kielce_ic_b0,power_mw,134.593
+kielce_ic_b0,setup_slack_ns,0.018645
 kielce_ic_b0,synth_cells,60783
 kielce_ic_b0,timed_endpoints,33222
-kielce_ic_b0,wire_length_um,767646
+kielce_ic_b0,wire_length_um,767449
