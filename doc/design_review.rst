@@ -14,8 +14,8 @@ LF-1 to LF-5 were found later, while the RTL, the testbench and the sign-off
 configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
 RB-5 came from a clean build of release 1.0's commit, which failed
 ``rebuilt`` for both revisions, RB-6 and RB-7 from the B0 stage's first
-builds on the repeatable A0, and RB-8 to RB-10 from run r15, after release
-1.0.1; they concern the flow, not the RTL, and their runs are named in the
+builds on the repeatable A0, RB-8 to RB-10 from run r15, after release
+1.0.1, and RB-11 from run r16; they concern the flow, not the RTL, and their runs are named in the
 last column.
 
 .. list-table::
@@ -386,12 +386,16 @@ last column.
        between run r13's two builds): the router lists each point's pins, and
        numbers new points, in the order its threads finish.
      - minor
-     - Not designed out: the database has no call that reorders a point's pin
-       list. ``scripts/stage_hashes.sh`` hashes each database also without
-       access points; signoff/pending lists it as a 'tool:' row.
+     - The database has no call that reorders a point's pin list, so run r15
+       listed it as a 'tool:' row. Since commit 718519f the ECO stage's
+       database is written again without access points, cleared in the
+       table's order (``flow/scripts/eco_pin_access.tcl``); no later stage,
+       view or check reads them. ``scripts/stage_hashes.sh`` hashes each
+       database also without access points. The row is gone.
      - Run r15: the copies without access points of all three ECO databases
        are byte-equal; a copy with one instance moved by 54 database units
-       differs.
+       differs. Run r16: two builds of 718519f from empty gave byte-equal
+       ECO and final databases.
    * - RB-10
      - runs/signoff.csv held the committed build's figures, not figures
        recorded on the release build.
@@ -399,3 +403,17 @@ last column.
      - ``--record`` runs of both revisions on the release build.
      - Run r15: both passed, and the csv they wrote is byte-equal to the
        committed one.
+   * - RB-11
+     - B0's course depends on the access points in A0's database: the B0
+       stage's global routing runs before it clears pin access, and the global
+       router takes a pin's position from its preferred access points where
+       the database holds them (read in the router's source). With A0's
+       database cleared, B0 ended at +18.6 ps at SS with 1,179 changed
+       instances, where release 1.0.1's B0 ended at +16.6 ps with 1,209.
+     - minor
+     - A0's databases hold no access point, so B0's global routing starts
+       from the pins' shapes in every build. B0's timing models and csv rows
+       were renewed from run r16's build.
+     - Run r16: B0 on both builds byte-equal; B0 signed off with ``rebuilt``
+       8 of 8 against the renewed models. No run isolated the global router
+       as the cause.

@@ -20,12 +20,17 @@ committed, and each sign-off run compares them with the ones it has just built.
 The GDS, netlists and SPEF are built, not committed, and the release notes give
 their checksums.
 
-Two builds of one commit give equal views, DEF and netlists, and a GDS and SPEF
-equal but for their dates. The databases are not handed off: A0's final
-database differs between builds in the order of the router's pin access points
-alone, and B0's database keeps no access point, so a tool that routes it again
-computes pin access anew. ``scripts/stage_hashes.sh`` prints a hash of each
-database without its access points for comparing two builds.
+Two builds of one commit give byte-equal databases at every stage, equal
+views, DEF and netlists, and a GDS and SPEF equal but for their dates (run
+r16). The databases are not handed off. A0's final database and B0's keep no
+pin access point, so a tool that routes either again computes pin access
+anew. ``scripts/stage_hashes.sh`` prints each file's hash, with a hash of each
+SPEF without its date, each GDS without its dates and each database without
+access points, for comparing two builds.
+
+B0's timing models at the current commit are run r16's, which differ from
+release 1.0.1's (B0's setup at SS +18.6 ps against +16.6 ps, hold at FF +5.3
+ps in both); B0's LEF, SDC, pin order and SRAM power files are unchanged.
 
 =============================  =================================================
 File                           Contents

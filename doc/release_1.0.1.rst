@@ -11,7 +11,10 @@ found what the small database differences listed below hold: the access
 point table, in the router's thread order for A0 (a 'tool:' row in
 signoff/pending) and in the order the B0 stage freed it for B0 (taken out
 at commit 95142d2). It also recorded runs/signoff.csv on this release's own
-build, byte-equal to the committed file.
+build, byte-equal to the committed file. Run r16 (`record
+<../runs/r16_pin_access_cleared.rst>`__) then cleared A0's access points too;
+B0 took another course on that database, and B0's timing models and csv rows
+after this release are run r16's, not this release's.
 
 Release commit and run
 ----------------------

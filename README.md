@@ -41,7 +41,7 @@ release 1.0.1:
   375,222 between run r13's two builds). `scripts/stage_hashes.sh` now hashes
   each database also without its access points, and those hashes are equal
   for all three builds. The order cannot be reset through the database's
-  calls and is a 'tool:' row in signoff/pending.
+  calls and was a 'tool:' row in signoff/pending until run r16 below.
 - B0's 42 bytes were the order of the access point table's free slots, which
   the B0 stage freed pin by pin in A0's thread order. It now frees them in the
   table's order (`flow/scripts/clock_freeze.tcl`), and B0 rebuilt on run
@@ -54,6 +54,25 @@ release 1.0.1:
   to the prefetch order queue (15 of the 20 worst paths).
 - DRC on the release build: one further B0 draw (seed 9) passed with no
   marker, and B0's ten draws cover 323 of the die's 620 windows.
+
+Run r16 ([r16](runs/r16_pin_access_cleared.rst), commits 718519f to
+ce49cb4) took out the last difference: A0's ECO database is written again
+without the router's access points (`flow/scripts/eco_pin_access.tcl`). Two
+builds of commit 718519f from empty, on a new machine, gave byte-equal
+databases at every stage of A0 and B0, equal DEF, netlists and text views,
+and SPEF and GDS equal but for their dates; every A0 hash equals the release
+build's except the ECO and final databases, whose access points are now
+cleared. B0, built on an A0 database without access points, took another
+course than release 1.0.1's (its global routing no longer starts from A0's
+access points): setup +18.6 ps at SS after three rounds, 1,179 changed
+instances (1.94%), hold +5.3 ps at FF. Its three timing models changed and
+are committed (ce49cb4), with B0's rows of runs/signoff.csv. Sign-off on the
+first build: `SIGNOFF PASS kielce_ic: 30 passed` at 718519f (`rebuilt` 8 of
+8, `record` 18 of 18) and `SIGNOFF PASS kielce_ic_b0: 30 passed` with
+`--record` at ce49cb4, every own check passing. The 'tool:' row is gone and
+signoff/pending is empty. No `--release` run has been made since, so release
+1.0.1 (aa42b41) stays the release, and its B0 views differ from the current
+commit's.
 
 Closed since release 1.0:
 - A0 builds repeatably. The clock tree's mirroring step runs in a session of
@@ -97,13 +116,9 @@ Closed since release 1.0:
 - Release 1.0.1 from one invocation from empty, as above.
 
 Open:
-- A0's ECO and final databases hold their access points in the router's
-  thread order, so they differ between builds in that table alone (signoff/
-  pending, 'tool:' row `repeatability:eco_access_points`; the hashes without
-  access points are equal). No view or check reads the points. Commit
-  718519f writes A0's ECO database again without its access points, cleared
-  in the table's order (`flow/scripts/eco_pin_access.tcl`); two builds of it
-  from empty have not yet been compared, so the row stands.
+- No release from one invocation at the current commit: the B0 views
+  changed in run r16, after release 1.0.1, and no `--release` run has been
+  made on them.
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back up to 38 ps in a
   round).
@@ -117,9 +132,8 @@ Open:
 
 The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze. signoff/pending holds one row, the
-project's own and marked 'tool:', for the access points of A0's ECO database
-(see Open); no locked limit misstates the requirements.
+specification's section RTL freeze. signoff/pending is empty; no locked
+limit misstates the requirements.
 
 Closed before release 1.0, and still true: the specification, interface,
 design review table, verification notes, protocol models and integration notes
@@ -136,7 +150,8 @@ clean clone of e4fa2eb in about 15 minutes, and on clean clones of later commits
 
 Sign-off figures are release 1.0.1's release run (run r14, commit aa42b41),
 which equal those of the committed build (run r13's A0 and run r14's B0 on
-it); the own scripts' figures are from the same runs. B0's own limits (hold uncertainty 10 ps, data transition 120 ps)
+it); the own scripts' figures are from the same runs. B0 at the current
+commit is run r16's, whose figures are in the section after next. B0's own limits (hold uncertainty 10 ps, data transition 120 ps)
 are in its SDCs.
 
 | Target | Specification | A0 (release 1.0.1) | B0 (release 1.0.1) |
@@ -174,6 +189,25 @@ is byte-equal):
 | SS | shift | +1,125.1 ps | +1,125.1 ps | +24.1 ps | +24.4 ps | 127.8 ps | 111.8 ps |
 | FF | func | +226.2 ps | +227.7 ps | +5.7 ps | +5.3 ps | 120.0 ps (1 net over by under 0.1 ps) | 105.1 ps |
 | FF | shift | +1,149.2 ps | +1,149.2 ps | +5.7 ps | +5.3 ps | 120.0 ps | 105.1 ps |
+
+### B0 at the current commit (run r16)
+
+B0's stage on run r16's first build (commit 718519f; the second build's B0
+is byte-equal), signed off with `--record` at ce49cb4 (report.json of that
+run; check-b0 for the counts):
+
+| Figure | SS | TT | FF |
+|---|---|---|---|
+| Setup WNS, func | +18.6 ps | +176.5 ps | +224.3 ps |
+| Hold WNS, func and shift | +23.6 ps | +12.5 ps | +5.3 ps |
+| Setup WNS, shift | +1,125.1 ps | +1,140.8 ps | +1,149.2 ps |
+
+Instances changed against A0's 60,807: 932 added (1.53%), 247 resized
+(0.41%), 0 moved, 1.94% in all; 0 of 4,060 clock nets rewired; SLVT 7.49% of
+61,715 cells; hold buffers 6.76% of the cell area; worst data net 108.0 ps at
+SS and 105.5 ps at FF (B0 survey); port registers within 21.2 ps of the mean
+at SS and 18.3 ps at FF, mean insertion 425.1 ps at SS; power 134.6 mW at TT;
+static IR drop 2.12% (14.9 mV); wire 767,449 um.
 
 ## Building and testing
 
