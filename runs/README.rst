@@ -231,3 +231,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after every B0 route; one more B0 draw on the release build (seed 9), no marker; B0 323 of 620 windows
      - 33,425 (A0) and 33,546 (B0), after fill and decaps
      - `r15 <r15_database_differences.rst>`_
+   * - r16
+     - abe3845 (frozen), flow of 718519f
+     - A0's ECO database written without access points; two builds of 718519f from empty on a new machine, byte-equal databases at every stage of A0 and B0; B0 took another course, its timing models and csv rows renewed; A0 signed off at 718519f, B0 with ``--record`` at ce49cb4
+     - +18.6 (B0, SS, sign-off); A0 +20.4
+     - 0
+     - +5.3 (B0, FF); A0 +10.7
+     - 0 at global route
+     - 0 after every B0 route; 12 DRC draws on this build, no marker; B0 315 and A0 224 of 620 windows
+     - 33,425 (A0) and 33,544 (B0), after fill and decaps
+     - `r16 <r16_pin_access_cleared.rst>`_

@@ -260,9 +260,50 @@ hold at FF equal to 0.1 ps, 30 fewer changed instances.
 DRC draws
 ---------
 
-DRC_DRAWS
+On build 1, with ``make drc-draws`` (2 cores a draw, each with its own
+folder), and the draw of each revision's sign-off run; ``scripts/drc_windows.py``
+over each revision's folders:
+
+::
+
+    run                                      verdict   markers  windows   new
+    kielce_ic                                pass            0      121   121
+    drc_kielce_ic_seed9                      pass            0      121    61
+    drc_kielce_ic_seed10                     pass            0      118    42
+    drc_windows: 224 of 620 windows (20 x 31) covered by 3 runs; 0 runs with a drc failure or a judged marker
+
+    kielce_ic_b0                             pass            0      121   121
+    drc_kielce_ic_b0_seed1                   pass            0      122    55
+    drc_kielce_ic_b0_seed2                   pass            0      122    38
+    drc_kielce_ic_b0_seed3                   pass            0      121    24
+    drc_kielce_ic_b0_seed4                   pass            0      121    20
+    drc_kielce_ic_b0_seed5                   pass            0      123    24
+    drc_kielce_ic_b0_seed6                   pass            0      120     9
+    drc_kielce_ic_b0_seed7                   pass            0      120    14
+    drc_kielce_ic_b0_seed8                   pass            0      122    10
+    drc_windows: 315 of 620 windows (20 x 31) covered by 9 runs; 0 runs with a drc failure or a judged marker
+
+Every draw passed gds/wires, gds/cells and the deck with no judged marker.
+B0's new layout is covered as run r14 covered the old one: the same seeds
+drew the same window and new-window counts, draw for draw, and 315 windows
+in all. A0's layout is run r13's (equal DEF), whose nine draws covered 314
+windows; seeds 9 and 10 are new here, but run r13's folders were lost with
+the old machine, so the union with them was not computed. A0's three draws
+here and B0's nine cover 331 windows together.
 
 What stays open
 ---------------
 
-OPEN_TEXT
+- No ``--release`` run at the current commit. Release 1.0.1 (commit
+  aa42b41) stays the release; its B0 timing models and csv rows are run
+  r14's, and the current commit's are this run's.
+- The cause of B0's new course is read from the global router's source and
+  fits the evidence (equal databases once cleared, equal repair, another
+  route from round 1 on), but no run isolated it, for example by a B0 round on
+  a database with A0's access points and the global router alone.
+- The two builds ran their ECO sessions side by side only after build 2's
+  first ECO was killed for memory: two ECO sessions (about 18 GB each) and a
+  sign-off run do not fit in 47 GB.
+- B0's hold slack at FF stays +5.3 ps over its 10 ps uncertainty.
+- Every figure above is from these two folders, which are not committed; the
+  hash lists of both builds are quoted in full in the table above.

@@ -69,7 +69,9 @@ instances (1.94%), hold +5.3 ps at FF. Its three timing models changed and
 are committed (ce49cb4), with B0's rows of runs/signoff.csv. Sign-off on the
 first build: `SIGNOFF PASS kielce_ic: 30 passed` at 718519f (`rebuilt` 8 of
 8, `record` 18 of 18) and `SIGNOFF PASS kielce_ic_b0: 30 passed` with
-`--record` at ce49cb4, every own check passing. The 'tool:' row is gone and
+`--record` at ce49cb4, every own check passing. DRC on that build: nine
+draws of B0's new layout (315 of 620 windows) and three of A0 (224), no
+marker. The 'tool:' row is gone and
 signoff/pending is empty. No `--release` run has been made since, so release
 1.0.1 (aa42b41) stays the release, and its B0 views differ from the current
 commit's.
@@ -122,8 +124,9 @@ Open:
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back up to 38 ps in a
   round).
-- DRC draws cover about half of the die's windows on each revision (A0 314,
-  B0 323 of 620); further draws add few new windows each.
+- DRC draws cover about half of the die's windows on each revision (A0 314
+  in run r13; B0's current layout 315 of 620 in run r16); further draws add
+  few new windows each.
 - Weaknesses that stay listed: the order queue's unreachable last slot and the
   two surviving mutants (doc/verification.rst), the RTL check's 584 compare
   points that rest on random simulation, and the SRAMs' typical-only timing
