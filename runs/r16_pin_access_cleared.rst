@@ -37,7 +37,7 @@ Builds
 Two clones of commit 718519f, /work/b1 and /work/b2, each with an empty
 build folder on a new machine (15 cores, 47 GB; the folders of runs r13 to
 r15 were lost with the old one). Build 1 ran ``make signoff``; build 2 ran
-``make flow-finish views flow-b0 views-b0``, started 12 minutes later, at the
+``make flow-finish views flow-b0 views-b0``, started 13 minutes later, at the
 pinned thread counts (8, and 14 for detailed routing, the ECO and B0).
 
 Build 2's first ECO session was killed by the kernel's out-of-memory killer
