@@ -41,10 +41,11 @@ r15 were lost with the old one). Build 1 ran ``make signoff``; build 2 ran
 pinned thread counts (8, and 14 for detailed routing, the ECO and B0).
 
 Build 2's first ECO session was killed by the kernel's out-of-memory killer
-(18.6 GB resident) at 17:17, when both builds' ECO sessions ran together with
-build 1's A0 sign-off run. Build 2's ECO was started again by the same make
-command once build 1's ECO had ended; no stage before it was redone (their
-hashes were unchanged), and its ECO database was written from scratch.
+(18.6 GB resident) at 17:17, while it ran beside build 1's B0 stage and
+build 1's A0 sign-off run, which was compiling its simulations. Build 2's
+make command was run again at 17:36, beside build 1's B0 stage; no stage
+before the ECO was redone (their hashes were unchanged), and its ECO ran
+from the start and wrote its database anew.
 
 Stage wall times in seconds (build 1; build 2 in brackets), two builds side
 by side on 15 cores, so the 14-thread stages ran up to twice oversubscribed:
@@ -301,9 +302,9 @@ What stays open
   fits the evidence (equal databases once cleared, equal repair, another
   route from round 1 on), but no run isolated it, for example by a B0 round on
   a database with A0's access points and the global router alone.
-- The two builds ran their ECO sessions side by side only after build 2's
-  first ECO was killed for memory: two ECO sessions (about 18 GB each) and a
-  sign-off run do not fit in 47 GB.
+- Build 2's first ECO was killed for memory: an ECO session and a B0 stage
+  (up to about 18 GB each) and a sign-off run that compiles its simulations
+  did not fit in 47 GB together.
 - B0's hold slack at FF stays +5.3 ps over its 10 ps uncertainty.
 - Every figure above is from these two folders, which are not committed; the
   hash lists of both builds are quoted in full in the table above.
