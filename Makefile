@@ -12,7 +12,7 @@ include scripts/b0_checks.mk
 include flow/views.mk
 include flow/b0.mk
 
-.PHONY: all ci function early check-floorplan check-xprop signoff pictures drc-draws
+.PHONY: all ci function early check-floorplan check-xprop prove-mutants signoff pictures drc-draws
 
 all: flow-place
 
@@ -69,17 +69,25 @@ signoff: flow-finish views
 check-xprop:
 	bash scripts/check_xprop.sh
 
+# SURVIVING MUTANTS
+# Miters of the miss unit against control mutants 93 and 101, and bad inputs that must fail. Hours
+# at the default limit of 2700 s a solver run, so not in CI.
+prove-mutants:
+	bash formal/mutants/run.sh build/formal/mutants
+
 # DRC DRAWS
 # The drc check judges a sample of the die's windows, drawn anew by --seed. Further draws run side
 # by side, each with its own seed and folder, at DRC_CORES cores each, and scripts/drc_windows.py
 # then counts the windows that the draws cover together and prints every draw's markers. A marker
-# in any draw is a failure, as in a sign-off run.
+# in any draw is a failure, as in a sign-off run. The covered windows are also counted by their share
+# of standard-cell rows, since a window with no row lies on the SRAMs, black boxes in the GDS.
 #   make drc-draws DRC_CONFIG=signoff/kielce_ic_b0.toml DRC_SEEDS="1 2 3 4" DRC_CORES=3
 DRC_CONFIG ?= $(CONFIG)
 DRC_SEEDS ?= 1 2 3 4
 DRC_CORES ?= 3
 DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
-drc-draws:
+DRC_ROWS := build/checks/window_rows.csv
+drc-draws: $(DRC_ROWS)
 	@status=0; pids=; \
 	  for seed in $(DRC_SEEDS); do \
 	    out=build/signoff/drc_$(DRC_NAME)_seed$$seed; mkdir -p build/signoff; \
@@ -88,9 +96,14 @@ drc-draws:
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  for seed in $(DRC_SEEDS); do tail -n 1 build/signoff/drc_$(DRC_NAME)_seed$$seed.log; done; \
-	  $(PICTURES_PYTHON) scripts/drc_windows.py $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(DRC_NAME)_seed$(seed)) \
-	    || status=1; \
+	  $(PICTURES_PYTHON) scripts/drc_windows.py --rows=$(DRC_ROWS) \
+	    $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(DRC_NAME)_seed$(seed)) || status=1; \
 	  exit $$status
+
+# Each window's share of standard-cell rows, which A0 and B0 share.
+$(DRC_ROWS): $(FLOW_DIR)/final.odb scripts/window_rows.tcl
+	@mkdir -p $(dir $@)
+	WINDOW_DB=$< WINDOW_CSV=$@ openroad -no_init -exit scripts/window_rows.tcl
 
 # PICTURES
 # Layout and cell density of the finished database, for the README and the run records. The DEF is

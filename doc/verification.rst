@@ -145,6 +145,33 @@ Both rest on the arguments below and on the bench runs, not on a proof.
   unissued. Slot 23 of the demand queue is therefore never used at
   MISS_ENTRIES 24.
 
+Both arguments assume an environment that the miss unit itself does not
+check, and a formal run showed this for mutant 93 (``formal/mutants``, ``bash
+formal/mutants/run.sh``). Each mutant is rebuilt from the frozen RTL as one
+edit and compared with the original unit in a miter, with every output
+equal in every cycle:
+
+- With the miss unit's inputs free, mutant 93 differs at the outputs at step
+  9: ``refill_written`` releases a prefetch entry that has not issued, the
+  entry is allocated and promoted again, and the mutant's prefetch queue
+  keeps the stale copy and issues it twice. The refill never does this. The
+  miss unit joined to the real refill, with the way-enable register built
+  as the line state builds it and ``scan_en`` low, proves that
+  ``refill_written`` names only a live, complete and undiscarded entry
+  (``abc pdr``, 8 s), and the same check fails on a refill whose abort loses
+  its entry check.
+- Mutant 101 also needs an L2 that sends no beat for the request still held
+  on the A pins. An L2 that broke this rule could complete and release that
+  entry early, and 24 entries could then wait unissued. This is a rule of the
+  L2 protocol, not of the design, and it is assumed, not proved.
+
+Under both rules the two mutants are still undecided. ``abc pdr`` ran out
+of its time on each, and k-induction of depth 8 failed its induction step,
+so the bounded runs (no difference in 8 steps) are all that stands, and
+they say nothing for mutant 101, whose slot needs 24 pushes. The check
+therefore fails (``MUTANT CHECKS FAIL``) and stays in as a listed miss. Its
+runs and times are in the note beside the scripts. It is not in CI.
+
 The unused slot is a weakness of the design. Its six flops and their compare
 and shift logic serve no function, since the queue is sized at
 ``MISS_ENTRIES`` where ``MISS_ENTRIES`` - 1 would do. The RTL is frozen, so the

@@ -4,9 +4,10 @@ The drc check of the sign-off command judges a sample of the die's 10 um windows
 drc/windowN.gds of the run's folder. This script finds each window's place from the cell shapes
 in its cut, counts the windows that the runs cover together, and prints each run's drc verdict,
 its judged marker count and its rule items. It writes nothing; a run folder without a readable
-report, a drc check or window cuts stops it with exit status 1.
+report, a drc check or window cuts stops it with exit status 1. With --rows, the covered windows are
+also counted by their share of standard-cell rows, from the CSV of scripts/window_rows.tcl.
 
-    $PYTHON_EXE scripts/drc_windows.py build/signoff/drc_seed1 build/signoff/drc_seed2 ...
+    $PYTHON_EXE scripts/drc_windows.py [--rows=WINDOW_CSV] build/signoff/drc_seed1 build/signoff/drc_seed2 ...
 """
 import glob
 import json
@@ -47,7 +48,43 @@ def grid_of(die):
     return int(-(-die.width() // WINDOW_UM)), int(-(-die.height() // WINDOW_UM))
 
 
-def main(folders):
+def row_shares(path, grid):
+    shares = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().split()
+    except OSError as error:
+        raise SystemExit(f"drc_windows: {path}: {error}")
+    if not lines or lines[0] != "column,row,row_share":
+        raise SystemExit(f"drc_windows: {path}: not a window_rows CSV")
+    for line in lines[1:]:
+        try:
+            column, row, share = line.split(",")
+            shares[(int(column), int(row))] = float(share)
+        except ValueError:
+            raise SystemExit(f"drc_windows: {path}: unreadable line {line!r}")
+    if len(shares) != grid[0] * grid[1]:
+        raise SystemExit(f"drc_windows: {path}: {len(shares)} windows, the die has {grid[0] * grid[1]}")
+    return shares
+
+
+def print_classes(covered, shares):
+    classes = (("no row", lambda share: share == 0),
+               ("up to half rows", lambda share: 0 < share <= 0.5),
+               ("more than half rows", lambda share: share > 0.5))
+    for name, test in classes:
+        windows = [place for place, share in shares.items() if test(share)]
+        print(f"drc_windows: {name}: {len(set(windows) & covered)} of {len(windows)} covered")
+
+
+def main(arguments):
+    rows_csv = None
+    folders = []
+    for argument in arguments:
+        if argument.startswith("--rows="):
+            rows_csv = argument[len("--rows="):]
+        else:
+            folders.append(argument)
     if not folders:
         raise SystemExit(__doc__)
     covered = set()
@@ -81,6 +118,8 @@ def main(folders):
     total = grid[0] * grid[1]
     print(f"drc_windows: {len(covered)} of {total} windows ({grid[0]} x {grid[1]}) "
           f"covered by {len(folders)} runs; {failed} runs with a drc failure or a judged marker")
+    if rows_csv:
+        print_classes(covered, row_shares(rows_csv, grid))
     return 1 if failed else 0
 
 
