@@ -15,7 +15,7 @@ configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
 RB-5 came from a clean build of release 1.0's commit, which failed
 ``rebuilt`` for both revisions, RB-6 and RB-7 from the B0 stage's first
 builds on the repeatable A0, RB-8 to RB-10 from run r15, after release
-1.0.1, and RB-11 from run r16; they concern the flow, not the RTL, and their runs are named in the
+1.0.1, RB-11 from run r16, and RB-12 and RB-13 from run r17; they concern the flow, not the RTL, and their runs are named in the
 last column.
 
 .. list-table::
@@ -347,6 +347,8 @@ last column.
      - Run r14: release 1.0.1's release run, one ``make signoff
        SIGNOFF_FLAGS=--release`` in a fresh clone of aa42b41 with an empty
        build/, gave SIGNOFF PASS for both revisions, ``rebuilt`` 8 of 8 each.
+       Run r17: release 1.0.2's, the same at d7bacfb on another machine, and
+       every database and view byte-equal to run r16's two builds.
    * - RB-6
      - The B0 stage ran every route attempt in one OpenROAD session. The
        router reads the design only at its first call in a session and does
@@ -417,3 +419,32 @@ last column.
      - Run r16: B0 on both builds byte-equal; B0 signed off with ``rebuilt``
        8 of 8 against the renewed models. No run isolated the global router
        as the cause.
+   * - RB-12
+     - The verification notes argued that control mutants 93 and 101 change
+       no output, but the argument holds only in the miss unit's
+       environment: with its inputs free, mutant 93 differs at step 9, when
+       ``refill_written`` releases an entry that has not issued, and mutant
+       101 also needs an L2 that sends no beat for the request still on the
+       A pins.
+     - minor
+     - The notes state both rules. ``make prove-mutants`` proves the
+       refill's rule on the refill joined to the miss unit, assumes the L2
+       rule, and compares each mutant with the unit in a miter. Both mutants
+       stay undecided within its limits, so the check fails and is a listed
+       miss; no test was removed and the mutant draw is unchanged.
+     - Run r17: refill rule proved (``abc pdr``, 8 s) and failing on a bad
+       refill; counterexamples for mutant 93 with free inputs and for both
+       bad inputs; mutants 93 and 101 undecided (section Surviving mutants
+       of the record).
+   * - RB-13
+     - DRC coverage was counted against all 620 windows of the die, 166 of
+       which hold no standard-cell row and lie on the SRAMs alone, black
+       boxes in the GDS under the straps and wires above them. "About half
+       of the die" did not say which windows stay unread.
+     - minor
+     - ``scripts/window_rows.tcl`` gives each window's share of
+       standard-cell rows, and ``make drc-draws`` counts the covered windows
+       by that share.
+     - Run r17: B0's draws on the release build, counted by share, in the
+       record's section DRC draws. ``drc_windows.py`` stops on a CSV that is
+       not the script's.

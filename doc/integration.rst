@@ -20,17 +20,17 @@ committed, and each sign-off run compares them with the ones it has just built.
 The GDS, netlists and SPEF are built, not committed, and the release notes give
 their checksums.
 
-Two builds of one commit give byte-equal databases at every stage, equal
-views, DEF and netlists, and a GDS and SPEF equal but for their dates (run
-r16). The databases are not handed off. A0's final database and B0's keep no
+Three builds from empty, on two machines, give byte-equal databases at
+every stage, equal views, DEF and netlists, and a GDS and SPEF equal but for
+their dates (runs r16 and r17). The databases are not handed off. A0's final database and B0's keep no
 pin access point, so a tool that routes either again computes pin access
 anew. ``scripts/stage_hashes.sh`` prints each file's hash, with a hash of each
 SPEF without its date, each GDS without its dates and each database without
 access points, for comparing two builds.
 
-B0's timing models at the current commit are run r16's, which differ from
-release 1.0.1's (B0's setup at SS +18.6 ps against +16.6 ps, hold at FF +5.3
-ps in both); B0's LEF, SDC, pin order and SRAM power files are unchanged.
+B0's timing models are release 1.0.2's, which differ from release 1.0.1's
+(B0's setup at SS +18.6 ps against +16.6 ps, hold at FF +5.3 ps in both);
+B0's LEF, SDC, pin order and SRAM power files are unchanged.
 
 =============================  =================================================
 File                           Contents
@@ -118,17 +118,18 @@ GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
 =======================  ====================  ====================  ===========================
 
 Which build each committed view comes from: A0's text views are from run r13's
-first build from empty (commit 5cef231), and B0's from B0 built on that A0 at
-commit fdc5ee7 (run r14, commit aa42b41). Release 1.0.1's release run, a
-build from empty at aa42b41, gave every one of them byte for byte, and a
-second B0 build did too. B0 keeps A0's wiring on all 4,060 clock nets.
+first build from empty (commit 5cef231), and every later build gave them
+again byte for byte. B0's are from run r16's first build from empty (commit
+718519f, models committed in ce49cb4). Release 1.0.2's release run, a build
+from empty at d7bacfb, gave every view of both revisions byte for byte
+(run r17). B0 keeps A0's wiring on all 4,060 clock nets.
 
 The chip's floorplan and pin assignment serve both revisions. Every other
-view must come from the revision that is built, because the ECO changed 1,209
-instances (release 1.0.1, run r14) and B0's constraints carry B0's limits. The
+view must come from the revision that is built, because the ECO changed 1,179
+instances (release 1.0.2, run r17) and B0's constraints carry B0's limits. The
 mean clk insertion delay moved by at most 0.3 ps, the mean ring_clk insertion
 by 0.2 ps and the port registers' spread by at most 0.4 ps at SS and FF
-(``make check-b0`` on run r14), so a chip clock tree balanced to one revision
+(``make check-b0`` in run r17's release run), so a chip clock tree balanced to one revision
 serves the other.
 
 Pins

@@ -14,7 +14,8 @@ at commit 95142d2). It also recorded runs/signoff.csv on this release's own
 build, byte-equal to the committed file. Run r16 (`record
 <../runs/r16_pin_access_cleared.rst>`__) then cleared A0's access points too;
 B0 took another course on that database, and B0's timing models and csv rows
-after this release are run r16's, not this release's.
+after this release are run r16's, not this release's. Release 1.0.2
+(`notes <release_1.0.2.rst>`__) supersedes this one.
 
 Release commit and run
 ----------------------

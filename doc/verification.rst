@@ -166,7 +166,8 @@ equal in every cycle:
   L2 protocol, not of the design, and it is assumed, not proved.
 
 Under both rules the two mutants are still undecided. ``abc pdr`` ran out
-of its time on each, and k-induction of depth 8 failed its induction step,
+of its time on each (7 minutes, then 45 minutes, reaching frame 7 on mutant
+93), and k-induction of depth 8 failed its induction step,
 so the bounded runs (no difference in 8 steps) are all that stands, and
 they say nothing for mutant 101, whose slot needs 24 pushes. The check
 therefore fails (``MUTANT CHECKS FAIL``) and stays in as a listed miss. Its
