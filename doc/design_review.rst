@@ -445,6 +445,7 @@ last column.
      - ``scripts/window_rows.tcl`` gives each window's share of
        standard-cell rows, and ``make drc-draws`` counts the covered windows
        by that share.
-     - Run r17: B0's draws on the release build, counted by share, in the
-       record's section DRC draws. ``drc_windows.py`` stops on a CSV that is
+     - Run r17: on the release build, B0's nine draws cover 245 of the 328
+       windows that are mostly rows and A0's eight cover 239, with no
+       marker (the record's section DRC draws). ``drc_windows.py`` stops on a CSV that is
        not the script's.

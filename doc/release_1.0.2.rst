@@ -136,9 +136,11 @@ weaknesses a user must know, or checks narrower than their names:
 - B0's setup repair works on placement estimates, and routing took back
   18.7 ps of round 1's (+20.4 ps estimated, +1.7 ps routed); three rounds
   ended at +18.6 ps.
-- DRC draws cover part of the die: see run r17's section DRC draws for the
-  windows read on this release's B0 and run r13's for A0. Windows on the
-  SRAMs alone, black boxes in the GDS, are never drawn.
+- DRC draws cover part of the die. On this release's build, B0's nine draws
+  cover 315 of the 620 windows and A0's eight cover 304, with no marker, of
+  which 245 and 239 are among the 328 windows that are mostly standard-cell
+  rows; 166 windows lie on the SRAMs alone, black boxes in the GDS (run r17,
+  section DRC draws).
 - The RTL check is not a full proof (584 of 22,754 compare points rest on
   random cycles), two control mutants survive and a formal check of them is
   undecided (doc/verification.rst), the demand order queue's last slot is

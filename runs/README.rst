@@ -243,11 +243,11 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - `r16 <r16_pin_access_cleared.rst>`_
    * - r17
      - abe3845 (frozen), flow of 718519f, release at d7bacfb
-     - Release 1.0.2's run from empty on a new machine: SIGNOFF PASS for A0 and B0 with ``--release``; every database and view byte-equal to run r16's two builds; ``--record`` on the release build left runs/signoff.csv unchanged; B0 DRC draws counted by row share; formal miters of the surviving mutants undecided
+     - Release 1.0.2's run from empty on a new machine: SIGNOFF PASS for A0 and B0 with ``--release``; every database and view byte-equal to run r16's two builds; ``--record`` on the release build left runs/signoff.csv unchanged; DRC draws of both revisions counted by row share; formal miters of the surviving mutants undecided
      - +18.6 (B0, SS, sign-off); A0 +20.4
      - 0
      - +5.3 (B0, FF); A0 +10.7
      - 0 at global route
-     - 0 after every B0 route; 9 B0 DRC draws on the release build, no marker; 315 of 620 windows, 245 of the 328 mostly rows
+     - 0 after every B0 route; 9 B0 and 8 A0 DRC draws on the release build, no marker; B0 315 and A0 304 of 620 windows (245 and 239 of the 328 mostly rows)
      - 33,425 (A0) and 33,544 (B0), after fill and decaps
      - `r17 <r17_release_1_0_2.rst>`_

@@ -88,7 +88,7 @@ Also run
 
 - ``--record`` runs on the release build, each with its own ``--out``,
   after the release run: see section Record runs.
-- DRC draws of B0 on the release build: see section DRC draws.
+- DRC draws of both revisions on the release build: see section DRC draws.
 - ``bash formal/mutants/run.sh``, one solver process at a time, on the two
   control mutants that survive the testbench (doc/verification.rst, section
   Results): see section Surviving mutants.
@@ -146,6 +146,26 @@ rows only near its edge: ``drc_windows.py`` places a cut by the centre of
 its row shapes, which can fall in the neighbouring window. Later seeds add
 ten or so new windows each, which suggests that the draws come close to the
 windows that the check draws from. The rest of the die is read by no draw.
+
+Seven further draws of A0 on the release build (seeds 1 to 7, 2 cores each,
+side by side), with the release run's A0 draw::
+
+    run                                      verdict   markers  windows   new
+    kielce_ic                                pass            0      121   121
+    drc_kielce_ic_seed1                      pass            0      122    55
+    drc_kielce_ic_seed2                      pass            0      122    38
+    drc_kielce_ic_seed3                      pass            0      121    24
+    drc_kielce_ic_seed4                      pass            0      121    18
+    drc_kielce_ic_seed5                      pass            0      123    25
+    drc_kielce_ic_seed6                      pass            0      121     9
+    drc_kielce_ic_seed7                      pass            0      120    14
+    drc_windows: 304 of 620 windows (20 x 31) covered by 8 runs; 0 runs with a drc failure or a judged marker
+    drc_windows: no row: 1 of 166 covered
+    drc_windows: up to half rows: 64 of 126 covered
+    drc_windows: more than half rows: 239 of 328 covered
+
+No marker in any draw. A0's seed 8 was not run this time; run r13's nine
+draws of the same A0 layout covered 314 windows.
 
 Surviving mutants
 -----------------

@@ -65,9 +65,10 @@ Open:
   repair works on placement estimates (routing took back 18.7 ps of round
   1's in run r16).
 - DRC draws read part of the die. Of its 620 windows, 166 lie on the SRAMs
-  alone (black boxes in the GDS under straps and wires); the
-  draws' coverage of the rest is in run r17's section DRC draws for B0, and
-  A0's draws cover 314 windows in all (run r13).
+  alone (black boxes in the GDS under straps and wires) and 328 are mostly
+  standard-cell rows. On the release build, B0's nine draws cover 245 of
+  those 328 and 315 windows in all, and A0's eight cover 239 and 304 (run
+  r17), with no marker. Later seeds add about ten new windows each.
 - The two control mutants that survive the testbench are not proved
   harmless. `make prove-mutants` shows that the argument for them needs two
   rules of the miss unit's environment, proves the refill's one, and leaves
@@ -113,7 +114,7 @@ uncertainty 10 ps, data transition 120 ps) are in its SDCs.
 | Hold buffers | under 10% of cell area | 6.85% (7,733 buffers) | 6.76% (7,746 buffers) |
 | B0 changes | at most 4% of A0's instances | n/a | 1.94%: 932 added, 247 resized, 0 moved; 0 of 4,060 clock nets rewired |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | frozen from A0 |
-| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 9 DRC draws in all, no marker | same; 9 DRC draws in all on the release build, no marker |
+| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 8 DRC draws on the release build, no marker | same; 9 DRC draws on the release build, no marker |
 | Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS | 2.12% (14.9 mV) on VDD, 1.97% on VSS |
 | Power | workload at TT | 134.6 mW, mostly in the SRAMs | 134.6 mW |
 | Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,339 ps |
