@@ -13,8 +13,9 @@ A fresh clone of commit d7bacfb at /work/rel102, beside the working
 checkout, with build/ an empty folder (the machine had been replaced, and no
 build folder of an earlier run was on it): one ``make signoff
 SIGNOFF_FLAGS=--release`` at the pinned thread counts, started 21:24 and
-ended with exit 0 at 00:11, 2 h 47 min later, with nothing else running
-beside it but one single-thread formal run (section Also run).
+ended with exit 0 at 00:11, 2 h 47 min later. Beside it ran only the formal
+runs of section Surviving mutants: one solver process at a time until 00:08,
+then two.
 
 Stage wall times in seconds: synthesis 123 + 8, floorplan 9, power grid 78,
 taps 9, global placement 252, scan 12, placement 33, clock tree 639,
