@@ -14,7 +14,7 @@ checkout, with build/ an empty folder (the machine had been replaced, and no
 build folder of an earlier run was on it): one ``make signoff
 SIGNOFF_FLAGS=--release`` at the pinned thread counts, started 21:24 and
 ended with exit 0 at 00:11, 2 h 47 min later. Beside it ran only the formal
-runs of section Surviving mutants: one solver process at a time until 00:08,
+runs of section Surviving mutants: one solver process at a time (two for about three minutes) until 00:08,
 then two.
 
 Stage wall times in seconds: synthesis 123 + 8, floorplan 9, power grid 78,
