@@ -15,8 +15,9 @@ configuration were written, and MF-1 and MF-2 by the protocol models. RB-1 to
 RB-5 came from a clean build of release 1.0's commit, which failed
 ``rebuilt`` for both revisions, RB-6 and RB-7 from the B0 stage's first
 builds on the repeatable A0, RB-8 to RB-10 from run r15, after release
-1.0.1, RB-11 from run r16, and RB-12 and RB-13 from run r17; they concern the flow, not the RTL, and their runs are named in the
-last column.
+1.0.1, RB-11 from run r16, RB-12 from run r17 and RB-13 from runs r17 and r18.
+They concern the flow, not the RTL, and their runs are named in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +336,9 @@ last column.
        together and every draw's markers.
      - Run r13: nine draws on A0, no marker, 314 of
        the 620 windows covered. Run r14: nine draws on B0, no
-       marker, 315 of the 620 windows covered.
+       marker, 315 of the 620 windows covered. Run r18, on release 1.0.2's
+       build: 18 draws of A0 cover 359 windows and 19 of B0 cover 363, no
+       marker.
    * - RB-5
      - Release 1.0's views were copied from one build, which no later build
        gave again, so its tagged commit could not be signed off from a clean
@@ -447,5 +450,7 @@ last column.
        by that share.
      - Run r17: on the release build, B0's nine draws cover 245 of the 328
        windows that are mostly rows and A0's eight cover 239, with no
-       marker (the record's section DRC draws). ``drc_windows.py`` stops on a CSV that is
+       marker (the record's section DRC draws). Run r18: 19 draws of B0
+       cover 273 of them and 363 windows in all, 18 of A0 cover 271 and
+       359, with no marker. ``drc_windows.py`` stops on a CSV that is
        not the script's.

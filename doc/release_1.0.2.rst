@@ -140,7 +140,9 @@ weaknesses a user must know, or checks narrower than their names:
   cover 315 of the 620 windows and A0's eight cover 304, with no marker, of
   which 245 and 239 are among the 328 windows that are mostly standard-cell
   rows; 166 windows lie on the SRAMs alone, black boxes in the GDS (run r17,
-  section DRC draws).
+  section DRC draws). Run r18 later read this build with further draws,
+  18 of A0 and 19 of B0 in all, covering 359 and 363 windows, with no
+  marker.
 - The RTL check is not a full proof (584 of 22,754 compare points rest on
   random cycles), two control mutants survive and a formal check of them is
   undecided (doc/verification.rst), the demand order queue's last slot is

@@ -251,3 +251,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after every B0 route; 9 B0 and 8 A0 DRC draws on the release build, no marker; B0 315 and A0 304 of 620 windows (245 and 239 of the 328 mostly rows)
      - 33,425 (A0) and 33,544 (B0), after fill and decaps
      - `r17 <r17_release_1_0_2.rst>`_
+   * - r18
+     - abe3845 (frozen), flow of 718519f, release build of d7bacfb
+     - Further DRC draws on release 1.0.2's build, no stage rebuilt: A0 seeds 8 to 17 and B0 seeds 9 to 18
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+     - 0 markers in 18 A0 and 19 B0 draws; A0 359 and B0 363 of 620 windows (271 and 273 of the 328 mostly rows)
+     - as r17
+     - `r18 <r18_drc_draws.rst>`_

@@ -166,7 +166,8 @@ side by side), with the release run's A0 draw::
     drc_windows: more than half rows: 239 of 328 covered
 
 No marker in any draw. A0's seed 8 was not run this time; run r13's nine
-draws of the same A0 layout covered 314 windows.
+draws of the same A0 layout covered 314 windows. Run r18 adds further draws of
+both revisions on this build.
 
 Surviving mutants
 -----------------

@@ -29,7 +29,8 @@ on another machine (SPEF and GDS but for their dates), so three builds of
 the flow give one layout. Figures below come from that run
 ([r17](runs/r17_release_1_0_2.rst)) and from run r16
 ([r16](runs/r16_pin_access_cleared.rst)), whose builds it equals, unless a
-row says otherwise. Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are
+row says otherwise. Run r18 ([r18](runs/r18_drc_draws.rst)) added DRC draws
+on the same release build. Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are
 superseded; 1.0.1's A0 is 1.0.2's, and its B0 took another course.
 
 Closed since release 1.0:
@@ -54,9 +55,11 @@ Closed since release 1.0:
   check-b0` compares every clock net's wires, vias and patches with A0's
   (`clock_wiring`): 0 of 4,060 nets differ. The check fails on release 1.0's
   B0 (3 nets) and on the bad input of `make check-b0-fault`.
-- DRC beyond one draw (`make drc-draws`, `scripts/drc_windows.py`): nine
-  draws on A0 (run r13) and on B0 (runs r16 and r17), all with no marker.
-  See the DRC line under Open for the windows they read.
+- DRC beyond one draw (`make drc-draws`, `scripts/drc_windows.py`). On the
+  release build, 18 draws of A0 cover 359 of the die's 620 windows and 19
+  draws of B0 cover 363, with no marker in any (runs r17 and r18). Of the
+  454 windows that hold a standard-cell row, they read 357 and 361. See the
+  DRC line under Open for the windows that no draw reads.
 - Release from one invocation from empty at the release commit, with the
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
@@ -64,11 +67,11 @@ Open:
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back 18.7 ps of round
   1's in run r16).
-- DRC draws read part of the die. Of its 620 windows, 166 lie on the SRAMs
-  alone (black boxes in the GDS under straps and wires) and 328 are mostly
-  standard-cell rows. On the release build, B0's nine draws cover 245 of
-  those 328 and 315 windows in all, and A0's eight cover 239 and 304 (run
-  r17), with no marker. Later seeds add about ten new windows each.
+- DRC draws read most of the die but not all of it. Of its 620 windows,
+  166 lie on the SRAMs alone (black boxes in the GDS under straps and
+  wires), and the check draws none of them. Of the 454 with rows, 97 (A0)
+  and 93 (B0) are read by no draw, and the last seeds added one to six
+  windows each (run r18).
 - The two control mutants that survive the testbench are not proved
   harmless. `make prove-mutants` shows that the argument for them needs two
   rules of the miss unit's environment, proves the refill's one, and leaves
@@ -114,7 +117,7 @@ uncertainty 10 ps, data transition 120 ps) are in its SDCs.
 | Hold buffers | under 10% of cell area | 6.85% (7,733 buffers) | 6.76% (7,746 buffers) |
 | B0 changes | at most 4% of A0's instances | n/a | 1.94%: 932 added, 247 resized, 0 moved; 0 of 4,060 clock nets rewired |
 | Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | frozen from A0 |
-| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 8 DRC draws on the release build, no marker | same; 9 DRC draws on the release build, no marker |
+| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 18 DRC draws on the release build (359 of 620 windows), no marker (run r18) | same; 19 DRC draws (363 windows), no marker (run r18) |
 | Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS | 2.12% (14.9 mV) on VDD, 1.97% on VSS |
 | Power | workload at TT | 134.6 mW, mostly in the SRAMs | 134.6 mW |
 | Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,339 ps |
