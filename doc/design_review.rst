@@ -250,18 +250,22 @@ column.
      - Closed. The intended count is held by the specification and the
        synthesis report, not by the locked limit.
    * - LF-5
-     - The demand order queue has ``MISS_ENTRIES`` slots, but at most
-       ``MISS_ENTRIES`` - 1 entries wait unissued, because the A register
-       holds a live entry once a request has issued. Slot 23 is never valid
-       at ``MISS_ENTRIES`` 24, so its valid bit, its 5-bit index and their
-       compare and shift logic serve no function.
+     - The demand order queue has ``MISS_ENTRIES`` slots, and slot 23 was
+       taken to be never valid at ``MISS_ENTRIES`` 24, because the A register
+       holds a live entry once a request has issued. That fails while a
+       flush is held, since nothing issues then: the request on the A port
+       can be accepted with nothing behind it, and its entry can be granted,
+       written and allocated again while 23 entries wait, so all 24 wait.
      - minor
-     - No design change while the RTL is frozen. The slot is listed as a
-       weakness in the verification notes and goes only with an RTL change
-       that a report or a failing test calls for.
-     - Not covered by a test, since no sequence reaches the slot. Control
-       mutant 101, which inverts the slot's compare, survives for that
-       reason.
+     - No design change. The slot is needed, and the queue is sized right.
+       The earlier reading, which listed the slot as unused logic, is
+       withdrawn.
+     - ``make check-last-slot`` (in CI), a directed run of the miss unit
+       that fills slot 23 at cycle 59 with the refill's and the L2's rules
+       kept (run r18), and ``make check-last-slot-fault``, in which the run
+       without the flush and a run with an early beat fail. The top-level
+       testbench does not reach the slot, and control mutant 101 survives it
+       (Kielce-IC verification, section Results).
    * - MF-1
      - Found by the pipeline model. A waited refill re-reads its half when its
        bank write loses the banks to the first lookup after a redirect. With

@@ -140,10 +140,11 @@ Both rest on the arguments below and on the bench runs, not on a proof.
   which it skips in the prefetch queue too, and a flush clears the prefetch
   queue anyway.
 - The compare ``==`` inverted in ``first_hit`` of the demand order queue, on
-  slot 23 only (mutant 101). That slot is never valid: once a request has been
-  issued the A register holds a live entry, so at most 23 entries wait
-  unissued. Slot 23 of the demand queue is therefore never used at
-  MISS_ENTRIES 24.
+  slot 23 only (mutant 101). The compare matters only when slot 23 is valid
+  and no earlier slot holds the entry being removed. That entry is the one
+  issued in the cycle before. When the demand queue holds more than one
+  entry, the arbiter took it from slot 0 or 1 of that queue, so the removal
+  hits there first.
 
 Both arguments assume an environment that the miss unit itself does not
 check, and a formal run showed this for mutant 93 (``formal/mutants``, ``bash
@@ -165,19 +166,28 @@ equal in every cycle:
   entry early, and 24 entries could then wait unissued. This is a rule of the
   L2 protocol, not of the design, and it is assumed, not proved.
 
-Under both rules the two mutants are still undecided. ``abc pdr`` ran out
-of its time on each (7 minutes, then 45 minutes, reaching frame 7 on mutant
-93), and k-induction of depth 8 failed its induction step,
-so the bounded runs (no difference in 8 steps) are all that stands, and
-they say nothing for mutant 101, whose slot needs 24 pushes. The check
-therefore fails (``MUTANT CHECKS FAIL``) and stays in as a listed miss. Its
-runs and times are in the note beside the scripts. It is not in CI.
+Under both rules the miters also assert invariants of the order queues, the
+entry flags and the issue record, and the equality of every other register of
+the two copies, so that an induction step can rely on them (the note beside
+the scripts lists them). By our reading the set is inductive, but no solver
+decided it. k-induction of depth 1 (z3) and ``abc pdr`` each ran out of
+their 500 s on both mutants, and ``abc pdr`` proved only the entry-level
+rules, one entry per line, the closure of the queues and the issue record on
+the port. The check therefore still fails (``MUTANT CHECKS FAIL``) and stays
+in as a listed miss. Its runs and times are in that note. It is not in CI.
 
-The unused slot is a weakness of the design. Its six flops and their compare
-and shift logic serve no function, since the queue is sized at
-``MISS_ENTRIES`` where ``MISS_ENTRIES`` - 1 would do. The RTL is frozen, so the
-slot stays until a report or a failing test calls for an RTL change. It is
-listed in the design review table as LF-5.
+The design review listed slot 23 of the demand queue as unused (LF-5), on
+the argument that at most 23 entries wait unissued because the A register
+holds a live entry. That argument fails while a flush is held, because the
+arbiter then issues nothing. The request on the A port can be accepted with
+nothing loaded behind it, its entry is granted, written and allocated again,
+and all 24 entries wait. ``make check-last-slot`` (in CI) runs this on the
+miss unit alone with both rules above kept, and slot 23 is valid at cycle 59
+of the run. The same run without the flush leaves the slot empty, and one
+with a beat for the source on the A port is stopped by the bench, as
+``make check-last-slot-fault`` shows. The slot is therefore needed, and the
+queue is sized right. The top-level testbench never fills it. The mutant
+does not depend on the slot staying empty, as the second item above says.
 
 The mutant that drops the core reset from the clock-gate enable of the demand
 order queue survived until ``core_reset_queued_requests`` was added to the
@@ -208,7 +218,7 @@ until the banks are free, and the run passes with the others.
 Own checks
 ----------
 
-Four scripts of our own judge what ``signoff`` does not measure. Each has a
+Five scripts of our own judge what ``signoff`` does not measure. Each has a
 fault target that builds a bad input at run time from a good one and passes
 only when the check fails on it with the expected message. The figures below
 come from the RTL of the working tree and the placed database of the current
@@ -266,8 +276,17 @@ flow.
        without the ``clk`` input buffer
      - ``FAIL clk_port_skew: 183.9 ps (limit <= 30 ps at SS and FF)``, naming
        that register; ``FAIL clock_net_slew`` on the ``clk`` port net
+   * - ``make check-last-slot``
+     - Directed Icarus run of ``ic_miss_unit`` at 24 entries: slot 23 of the
+       demand queue must become valid while the L2 sends no beat for the
+       source on the A port and ``refill_written`` names only a complete,
+       live and undiscarded entry.
+     - ``make check-last-slot-fault``: the same run without the flush, and
+       one with a beat for entry 0 while it waits on the A port
+     - ``LAST SLOT FAIL: slot 23 of the demand queue never valid``, and
+       ``LAST SLOT FAIL: beat for source 0 while it waits on the A port``
 
-On the good inputs all four pass: the four-state run sees no unknown output
+On the good inputs the first four pass: the four-state run sees no unknown output
 in 312 core cycles after release and no checked register off its reset value, the shift checks 31,920 bits through chains
 of 798 flops (797 on chain 7), the floorplan check passes all its items, and
 the targets check passes its six targets on the clock-tree database of run c1.
@@ -276,7 +295,8 @@ runs r7 and r8 (125.3 and 126.2 ps at ``clkbuf_0_clk/A``), which have no clock
 input buffer, and that is the failure that it was written for. On run r9's
 final database, which has the input buffers, it passes at 84.3 ps, and on its
 bad input, run r9's clock-tree database without the ``clk`` input buffer, it
-fails at 153.3 ps on ``clkbuf_0_clk/A``.
+fails at 153.3 ps on ``clkbuf_0_clk/A``. The last-slot run fills slot 23
+at cycle 59 (run r18).
 Each check also fails when its input or a tool is missing, with a message
 that names the missing file or tool and a nonzero exit.
 

@@ -253,7 +253,7 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - `r17 <r17_release_1_0_2.rst>`_
    * - r18
      - abe3845 (frozen), flow of 718519f, release build of d7bacfb
-     - Further DRC draws on release 1.0.2's build, no stage rebuilt: A0 seeds 8 to 17 and B0 seeds 9 to 18
+     - Further DRC draws on release 1.0.2's build, no stage rebuilt: A0 seeds 8 to 17 and B0 seeds 9 to 18; a directed run of the miss unit fills the demand queue's last slot; mutant miters with invariants still undecided
      - as r17
      - as r17
      - as r17

@@ -1,5 +1,5 @@
-r18: further DRC draws on release 1.0.2's build
-===============================================
+r18: further DRC draws on release 1.0.2's build, and the last demand slot
+=========================================================================
 
 Run r17 left A0's eight draws at 304 of the die's 620 windows, under half,
 and B0's nine at 315. This run adds draws of the drc check to both on the
@@ -88,9 +88,60 @@ stops on a cut without row shapes, and none did), so the 166 windows on the
 SRAMs alone are read by no draw. Of the windows with rows, 97 for A0 and 93
 for B0 are read by no draw either. They were not listed by position in this run.
 
+Last slot of the demand queue
+-----------------------------
+
+The design review had listed slot 23 of the demand order queue as never
+valid (LF-5). Reading the arbiter while writing the mutant miters'
+invariants showed that it issues nothing while
+``flush_now`` is high, so the A register can be emptied by an accepted
+request with nothing loaded behind it. A directed Icarus run of
+``ic_miss_unit`` at 24 entries, at frozen RTL abe3845, now
+``make check-last-slot``, takes this path. The L2 holds the A port while
+four demand and twenty prefetch misses are allocated and the twenty are
+promoted by demand misses, then accepts the request during a flush. Entry 0
+gets its two beats and is written, and a new demand miss allocates it
+again::
+
+    last_slot: filled at cycle 48: 23 entries waiting, 23 demand slots valid, A valid 1 source 0
+    last_slot: accepted at cycle 50: 23 entries waiting, 23 demand slots valid, A valid 0 source 1
+    last_slot: written at cycle 56: 23 entries waiting, 23 demand slots valid, A valid 0 source 1
+    last_slot: again at cycle 60: 24 entries waiting, 24 demand slots valid, A valid 0 source 1
+    LAST SLOT PASS: slot 23 of the demand queue valid at cycle 59
+
+The bench stops the run on a beat for the source on the A port and on a
+``refill_written`` that names an entry which is not complete, live and
+undiscarded, the two rules that the mutant miters assume. Neither fired.
+``make check-last-slot-fault`` runs the same bench without the flush, where
+the slot stays empty, and with a beat for entry 0 while it waits on the A
+port, which the bench catches::
+
+    LAST SLOT FAIL: slot 23 of the demand queue never valid
+    LAST SLOT FAIL: beat for source 0 while it waits on the A port, cycle 49
+    LAST SLOT FAULT CHECK PASS: without the flush the slot stays empty, and a beat on the A port's source is caught
+
+The slot is therefore needed, and LF-5 is corrected in the design review
+table. At the top the same path needs ``bp_flush`` held without a break
+from the acceptance until the entry is allocated again (eleven cycles here)
+while demand misses arrive. The interface notes set no limit on how long
+the pin is held, but the top-level testbench drives it as single-cycle
+pulses, so it does not take this path.
+
+Mutant miters with invariants
+-----------------------------
+
+The miters of the two surviving control mutants now assert 370 invariants
+of the entry flags, the lines, the issue record and the order queues, and
+the equality of every other register of the two copies. In a run of
+``formal/mutants/run.sh`` at 500 s a solver run, both mutants stayed
+undecided (k-induction and ``abc pdr`` out of time), the refill's rule was
+proved in 7 s and the three bad inputs failed. ``make prove-mutants`` still
+fails. The invariants, the times and what was not run are in the note beside
+the scripts.
+
 What was not run
 ----------------
 
-No stage was rebuilt, and no other check ran. The draws read the release
+No stage was rebuilt, and no other sign-off check ran. The draws read the release
 build's GDS of each revision, which run r17 found byte-equal, but for its
 dates, to both of run r16's builds.

@@ -210,6 +210,32 @@ check-def-wire-ends:
 
 .PHONY: check-def-wire-ends
 
+# LAST SLOT OF THE DEMAND QUEUE
+# A directed run of the miss unit at 24 entries that fills the demand queue's last slot while both
+# rules of the formal miters hold: the L2 accepts the request on the A port during a flush, which
+# issues nothing, and the entry is granted, written and allocated again. The two bad inputs, the
+# same run without the flush and one with a beat for the source on the A port, must each fail.
+LAST_SLOT_DIR = $(CHECKS_DIR)/last_slot
+
+check-last-slot:
+	@LAST_SLOT_BUILD=$(LAST_SLOT_DIR)/run bash $(CHECKS_ROOT)/scripts/check_last_slot.sh
+
+define last_slot_fault
+status=0; LAST_SLOT_BUILD=$(LAST_SLOT_DIR)/$(1) bash $(CHECKS_ROOT)/scripts/check_last_slot.sh +$(1) \
+  >$(LAST_SLOT_DIR)/$(1).log 2>&1 || status=$$?; \
+[ $$status -eq 1 ] || { echo "LAST SLOT FAULT CHECK FAIL: +$(1) gave exit status $$status, expected 1"; exit 1; }; \
+grep -q '^LAST SLOT FAIL: $(2)' $(LAST_SLOT_DIR)/$(1).log \
+  || { tail -n 5 $(LAST_SLOT_DIR)/$(1).log; echo "LAST SLOT FAULT CHECK FAIL: +$(1) failed for another reason"; exit 1; }
+endef
+
+check-last-slot-fault:
+	@mkdir -p $(LAST_SLOT_DIR)
+	@$(call last_slot_fault,no_flush,slot 23 of the demand queue never valid)
+	@$(call last_slot_fault,early_beat,beat for source 0 while it waits on the A port)
+	@echo "LAST SLOT FAULT CHECK PASS: without the flush the slot stays empty, and a beat on the A port's source is caught"
+
+.PHONY: check-last-slot check-last-slot-fault
+
 # SETUP PATHS
 # The worst setup paths at SS in each mode, one per endpoint, with their startpoints, logic depth,
 # delay shares and clock skew. Each mode's table and full paths go to SETUP_DIR.

@@ -63,5 +63,15 @@ status=$?
 grep -E '^XPROP FAULT CHECK' build/ci/check_xprop_fault.log || true
 record check_xprop_fault $status
 
+make check-last-slot >build/ci/check_last_slot.log 2>&1
+status=$?
+grep -E '^LAST SLOT' build/ci/check_last_slot.log || true
+record check_last_slot $status
+
+make check-last-slot-fault >build/ci/check_last_slot_fault.log 2>&1
+status=$?
+grep -E '^LAST SLOT FAULT CHECK' build/ci/check_last_slot_fault.log || true
+record check_last_slot_fault $status
+
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

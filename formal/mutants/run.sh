@@ -16,13 +16,13 @@ scratch=$(cd "$scratch" && pwd)
 # pdr or kind. A bounded run that finds no difference is printed but never
 # counts as a proof.
 checks=(
-  "refill_promise  environment  none                -              pdr           PASS"
-  "bad_refill      environment  bad_refill_abort    -              pdr           FAIL"
-  "m93_env         miter        m93                 ENVIRONMENT=1  pdr,kind,bmc  PASS"
-  "m101_env        miter        m101                ENVIRONMENT=1  pdr,kind,bmc  PASS"
-  "m93_free        miter        m93                 NARROW=1       bmc           FAIL"
-  "bad_slot0       miter        bad_slot0           ENVIRONMENT=0  bmc           FAIL"
-  "bad_prefetch    miter        bad_prefetch_first  ENVIRONMENT=0  bmc           FAIL"
+  "refill_promise  environment  none                -                           pdr           PASS"
+  "bad_refill      environment  bad_refill_abort    -                           bmc,pdr       FAIL"
+  "m93_env         miter        m93                 ENVIRONMENT=1,INVARIANTS=1  kind,pdr,bmc  PASS"
+  "m101_env        miter        m101                ENVIRONMENT=1,INVARIANTS=1  kind,pdr,bmc  PASS"
+  "m93_free        miter        m93                 NARROW=1                    bmc           FAIL"
+  "bad_slot0       miter        bad_slot0           ENVIRONMENT=0               bmc           FAIL"
+  "bad_prefetch    miter        bad_prefetch_first  ENVIRONMENT=0               bmc           FAIL"
 )
 
 # MODEL

@@ -30,7 +30,8 @@ the flow give one layout. Figures below come from that run
 ([r17](runs/r17_release_1_0_2.rst)) and from run r16
 ([r16](runs/r16_pin_access_cleared.rst)), whose builds it equals, unless a
 row says otherwise. Run r18 ([r18](runs/r18_drc_draws.rst)) added DRC draws
-on the same release build. Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are
+on the same release build, and the directed run of the demand queue's last
+slot. Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are
 superseded; 1.0.1's A0 is 1.0.2's, and its B0 took another course.
 
 Closed since release 1.0:
@@ -74,11 +75,14 @@ Open:
   windows each (run r18).
 - The two control mutants that survive the testbench are not proved
   harmless. `make prove-mutants` shows that the argument for them needs two
-  rules of the miss unit's environment, proves the refill's one, and leaves
-  both mutants undecided within its time limit, so it fails and is a listed
-  miss (doc/verification.rst).
-- Weaknesses that stay listed: the order queue's unreachable last slot
-  (doc/verification.rst), the RTL check's 584 compare points that rest on
+  rules of the miss unit's environment and proves the refill's one. With 370
+  asserted invariants of the queues, the entries and the issue record, it
+  still leaves both mutants undecided within its time limit, so it fails and
+  is a listed miss (doc/verification.rst).
+- The demand order queue's last slot, once listed as unreachable, is
+  reached: `make check-last-slot` fills it during a flush (run r18), so the
+  slot is needed. The top-level testbench never fills it.
+- Weaknesses that stay listed: the RTL check's 584 compare points that rest on
   random simulation (the fill-buffer macros' write data inputs among them),
   and the SRAMs' typical-only timing and planning power figures, which make
   every SRAM path and the power and IR figures estimates.
@@ -173,7 +177,8 @@ the four-state check with its bad inputs. Other targets:
 | `make check-xprop` | four-state Icarus run: no unknown control output after reset, every register with a reset known at release and back at its reset value after a one-cycle reset |
 | `make check-scan-shift` | shift patterns through all 8 chains of a netlist (SCAN_NETLIST=...) |
 | `make check-targets` | SLVT share, hold-buffer area, clock-gated flops, port-register skew and insertion delay of a database (TARGETS_DB=..., TARGETS_SPEF=...) |
-| `make check-targets-fault`, `check-xprop-fault`, `check-scan-shift-fault`, `check-floorplan-fault` | each own check on a bad input made at run time; passes only when the check fails and names the fault |
+| `make check-last-slot` | directed Icarus run of the miss unit that fills the demand queue's last slot during a flush, with the L2's and the refill's rules kept (in CI) |
+| `make check-targets-fault`, `check-xprop-fault`, `check-scan-shift-fault`, `check-floorplan-fault`, `check-last-slot-fault` | each own check on a bad input made at run time; passes only when the check fails and names the fault |
 | `make check-def-wire-ends` | the wire-end script that B0's GDS is streamed through, on a small DEF, on a DEF without nets and with a bad copy of the script (in CI) |
 | `make views`, `views-b0` | hand-off views of A0 into build/views, and of B0 into build/b0/views |
 | `make views-text`, `views-text-a0`, `views-text-b0` | copy the small text views of both revisions, or one, into views/a0 and views/b0 |
