@@ -135,8 +135,16 @@ of the entry flags, the lines, the issue record and the order queues, and
 the equality of every other register of the two copies. In a run of
 ``formal/mutants/run.sh`` at 500 s a solver run, both mutants stayed
 undecided (k-induction and ``abc pdr`` out of time), the refill's rule was
-proved in 7 s and the three bad inputs failed. ``make prove-mutants`` still
-fails. The invariants, the times and what was not run are in the note beside
+proved in 7 s and the three bad inputs failed. A second run gave
+k-induction and ``abc pdr`` each the script's full 2,700 s on each mutant,
+four processes side by side from 06:46::
+
+    m93_env: kind TIMEOUT (exit 8) in 2702 s
+    m93_env: pdr TIMEOUT (exit 8) in 2701 s
+    m101_env: kind TIMEOUT (exit 8) in 2702 s
+    m101_env: pdr TIMEOUT (exit 8) in 2701 s
+
+``make prove-mutants`` still fails. The invariants, the times and what was not run are in the note beside
 the scripts.
 
 What was not run
