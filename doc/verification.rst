@@ -171,7 +171,7 @@ entry flags and the issue record, and the equality of every other register of
 the two copies, so that an induction step can rely on them (the note beside
 the scripts lists them). By our reading the set is inductive, but no solver
 decided it. k-induction of depth 1 (z3) and ``abc pdr`` each ran out of
-their 500 s on both mutants, and ``abc pdr`` proved only the entry-level
+500 s and then of 2,700 s on both mutants (run r18), and ``abc pdr`` proved only the entry-level
 rules, one entry per line, the closure of the queues and the issue record on
 the port. The check therefore still fails (``MUTANT CHECKS FAIL``) and stays
 in as a listed miss. Its runs and times are in that note. It is not in CI.
