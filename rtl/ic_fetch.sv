@@ -213,19 +213,25 @@ module ic_fetch #(
   // SCHEDULE
   // Fetch lookups come first, then refill writes, then prefetch lookups.
   // A refill that has waited too long goes ahead of everything except the
-  // first lookup after a redirect.
-  logic fetch_blocked;
+  // first lookup after a redirect and the second half of a fill-buffer hit.
+  // The refill reads the fill buffer in any cycle in which no fill-buffer
+  // hit, second half or waiting fetch reads it, a bank lookup's cycle too,
+  // and keeps the half until the banks are free.
   logic fetch_go;
+  logic fetch_blocked;
+  logic fetch_fill_read;
   logic prefetch_go;
 
-  assign fetch_blocked = inval_now
-                         || (!redirect_now && (wait_valid || merge_demand_held || replay || second_candidate));
-  assign fetch_go      = fetch_valid && credit_free && !fetch_blocked && (fetch_first || !refill_priority);
-  assign second_go     = second_candidate && credit_free && !refill_priority && !fetch_go;
+  assign fetch_blocked   = inval_now
+                           || (!redirect_now && (wait_valid || merge_demand_held || replay || second_candidate));
+  assign fetch_go        = fetch_valid && credit_free && !fetch_blocked && (fetch_first || !refill_priority);
+  assign fetch_fill_read = fetch_go && fill_hit;
+  assign second_go       = second_candidate && credit_free && !fetch_go;
 
   assign refill_write_go = refill_active && refill_read_done && !fetch_go && !inval_now && !mask_change;
-  assign refill_read_go  = refill_active && !(refill_write_go && refill_phase) && !inval_now && !mask_change
-                           && !fetch_go && !second_go && !wait_read_go;
+  assign refill_read_go  = refill_active && !inval_now && !mask_change
+                           && !fetch_fill_read && !second_go && !wait_read_go
+                           && (refill_write_go ? !refill_phase : !refill_read_done);
 
   assign prefetch_go = prefetch_valid && !fetch_go && !refill_write_go && !inval_now && !flush_now;
 
@@ -257,8 +263,8 @@ module ic_fetch #(
   end
 
   always_comb begin
-    fill_read_enable = (fetch_go && fill_hit) || second_go || wait_read_go || refill_read_go;
-    if (fetch_go) begin
+    fill_read_enable = fetch_fill_read || second_go || wait_read_go || refill_read_go;
+    if (fetch_fill_read) begin
       fill_read_row = {fill_entry, fetch_sector[1]};
     end else if (second_go) begin
       fill_read_row = {second_row_entry, second_row_half};

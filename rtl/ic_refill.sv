@@ -58,13 +58,27 @@ module ic_refill #(
   logic                  holding;       // half kept in held_data, not yet written
   logic [255:0]          held_data;
   logic [4:0]            first_pending;
+  logic [4:0]            start;         // entry after the last one written
 
-  // Index of the lowest pending entry.
+  // ORDER
+  // Entries are taken in turn: the first pending entry at or above start,
+  // else the lowest pending entry. start moves past each entry written, so
+  // a complete entry waits for at most MISS_ENTRIES - 1 other refills. A
+  // refill sent back to Take leaves start where it is.
+  logic [4:0] first_ahead;
+  logic       any_ahead;
+
   always_comb begin
     first_pending = '0;
+    first_ahead   = '0;
+    any_ahead     = 1'b0;
     for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
       if (pending[e]) begin
         first_pending = 5'(e);
+      end
+      if (pending[e] && 5'(e) >= start) begin
+        first_ahead = 5'(e);
+        any_ahead   = 1'b1;
       end
     end
   end
@@ -177,7 +191,15 @@ module ic_refill #(
   );
 
   always_ff @(posedge entry_clk) begin
-    entry <= first_pending;
+    entry <= any_ahead ? first_ahead : first_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else if (done) begin
+      start <= entry == 5'(MISS_ENTRIES - 1) ? '0 : entry + 5'd1;
+    end
   end
 
   always_ff @(posedge line_clk) begin
