@@ -27,6 +27,13 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # A width of an even number of sites leaves whole nanometres to each of the four channels.
 set core_width [expr {2 * round(sqrt($core_area / $aspect) / $site_width / 2) * $site_width}]
 set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+
+# The outline is frozen with the RTL, so a later RTL change keeps it whatever its area.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set core_width [expr {2 * round($core_width / $site_width / 2) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
 set margin $::env(CORE_MARGIN)
 set core_left $margin
 set core_bottom $margin
