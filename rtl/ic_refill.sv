@@ -234,8 +234,8 @@ module ic_refill #(
   assign write_data = holding ? held_data : fill_read_data;
 
   // CHECKS
-  // The schedule never reads again while a half is held, because the write
-  // goes in every cycle the read port is free for the refill.
+  // The schedule reads again while a half is held only beside the write of
+  // that half, so the held register is never overwritten before it is used.
   no_read_while_holding: assert property (
     @(posedge clk) disable iff (!rst_n) !(holding && read_go && !write_go));
 
