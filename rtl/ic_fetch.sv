@@ -112,6 +112,7 @@ module ic_fetch #(
   logic [4:0]  second_pending_entry;
   logic        second_pending_half;
   logic        second_pending_corrupt;
+  logic        second_pending_early;  // first half read before the refill had priority
 
   // F2 REGISTERS
   logic        f2_prefetch;
@@ -119,6 +120,7 @@ module ic_fetch #(
   logic        f2_fill_hit;
   logic [4:0]  f2_fill_entry;
   logic        f2_fill_corrupt;
+  logic        f2_fill_early;
   logic        f2_read;
   logic        f2_read_half;
   logic        f2_read_last;
@@ -176,18 +178,25 @@ module ic_fetch #(
   // as soon as a credit is free. Its entry is held from F2 until that read,
   // because the line may already be releasable (corrupt, discarded, or no way
   // enabled) and the row must not be reallocated before it is read.
+  // A second half whose first half was read before the refill had priority
+  // does not wait for the refill, so the halves stay together. One whose
+  // first half was read under priority (a first lookup after a redirect)
+  // waits, or redirects two cycles apart would take the read port in every
+  // cycle and hold the refill off.
   logic       second_new;
   logic       second_candidate;
   logic       second_go;
   logic [4:0] second_row_entry;
   logic       second_row_half;
   logic       second_row_corrupt;
+  logic       second_row_early;
 
   assign second_new         = lookup_fill;
   assign second_candidate   = (second_new || second_pending) && !squash;
   assign second_row_entry   = second_pending ? second_pending_entry : f2_fill_entry;
   assign second_row_half    = second_pending ? second_pending_half : !f2_sector[1];
   assign second_row_corrupt = second_pending ? second_pending_corrupt : f2_fill_corrupt;
+  assign second_row_early   = second_pending ? second_pending_early : f2_fill_early;
 
   // WAITING FETCH
   logic wait_next_half;
@@ -213,7 +222,7 @@ module ic_fetch #(
   // SCHEDULE
   // Fetch lookups come first, then refill writes, then prefetch lookups.
   // A refill that has waited too long goes ahead of everything except the
-  // first lookup after a redirect and the second half of a fill-buffer hit.
+  // first lookup after a redirect and a second half begun before it waited.
   // The refill reads the fill buffer in any cycle in which no fill-buffer
   // hit, second half or waiting fetch reads it, a bank lookup's cycle too,
   // and keeps the half until the banks are free.
@@ -226,7 +235,7 @@ module ic_fetch #(
                            || (!redirect_now && (wait_valid || merge_demand_held || replay || second_candidate));
   assign fetch_go        = fetch_valid && credit_free && !fetch_blocked && (fetch_first || !refill_priority);
   assign fetch_fill_read = fetch_go && fill_hit;
-  assign second_go       = second_candidate && credit_free && !fetch_go;
+  assign second_go       = second_candidate && credit_free && !fetch_go && (second_row_early || !refill_priority);
 
   assign refill_write_go = refill_active && refill_read_done && !fetch_go && !inval_now && !mask_change;
   assign refill_read_go  = refill_active && !inval_now && !mask_change
@@ -312,6 +321,7 @@ module ic_fetch #(
     f2_fill_hit     <= fill_hit;
     f2_fill_entry   <= fill_entry;
     f2_fill_corrupt <= fill_corrupt;
+    f2_fill_early   <= !refill_priority;
     f2_read_half    <= second_go ? second_row_half : wait_next_half;
     f2_read_last    <= second_go || wait_delivered;
     f2_read_corrupt <= second_go ? second_row_corrupt : wait_corrupt;
@@ -373,6 +383,7 @@ module ic_fetch #(
     second_pending_entry   <= second_row_entry;
     second_pending_half    <= second_row_half;
     second_pending_corrupt <= second_row_corrupt;
+    second_pending_early   <= second_row_early;
   end
 
   assign second_valid = second_new || second_pending;
