@@ -44,7 +44,7 @@ column.
        queue.
      - serious
      - One schedule owns the banks and the read port. A refill writes only
-       what it read at the previous edge, and a fetch sends only rows it read.
+       data that it read itself, and a fetch sends only rows it read.
      - ``+test=misses`` test fill_buffer_refills_dr2, covered
    * - DR-3
      - A redirect registered in cycle t cannot stop the output register
@@ -127,8 +127,9 @@ column.
      - The credit loop counted cycle by cycle was longer than stated, so a
        transport stage would have left no spare credit.
      - moderate
-     - The loop is 5 cycles from a grant in F1 to reuse with a one-cycle
-       return, which leaves three of 8 credits spare.
+     - The loop is 6 cycles from a grant in F1 to reuse with a one-cycle
+       return (grant in cycle 1, free in 7), which leaves two of 8 credits
+       spare.
      - ``+test=workload`` test workload_dr14 (1000 blocks per kcycle, then a
        credit probe of exactly 8 transfers), covered
    * - DR-13

@@ -82,9 +82,9 @@ is high, because it squashes every older fetch and so frees the room it needs.
 ``bp_redirect`` without ``bp_req_valid`` is ignored.
 
 ``bp_req_ready`` is low whenever ``bp_inval_busy`` is high. It may also fall
-while older fetches wait, and the predictor must then hold its request. While
-fetches hit and credits come back, it stays high, so one request a cycle can be
-sent.
+while older fetches wait, and the predictor must then hold its request, or
+replace it with a redirect. While fetches hit and credits come back, it stays
+high, so one request a cycle can be sent.
 
 ``bp_inval_busy`` is high during core reset, from a core reset until the first
 settings transfer after it has arrived, and from the second cycle after
@@ -146,8 +146,9 @@ A transfer is a cycle with ``fq_valid`` high. Byte j of a line is
 Transfer         ``fq_sector_valid``    ``fq_last``  ``fq_corrupt``
 ===============  =====================  ===========  ===========================
 Bank hit         1111                   1            0
-First of two     0011 (half 0) or 1100  0            1 only if a beat of the line
-                 (half 1)                            is already known bad
+First of two     0011 (half 0) or 1100  0            0 while no beat of the line
+                 (half 1)                            is known bad, either value
+                                                     once one is
 Second of two    the other half         1            verdict for the whole line
 ===============  =====================  ===========  ===========================
 
@@ -164,7 +165,7 @@ Transfers come in request order. Every transfer needs a credit. The block holds
 hand, so at most ``FQ_CREDITS`` transfers are unacknowledged. ``fq_credit`` high
 for one cycle returns one credit, and the fetch queue returns one for every
 transfer seen on its pins, kept or dropped. Throughput on hits is one block per
-cycle when credits come back in the cycle after each transfer.
+cycle when each credit comes back within three cycles after its transfer.
 
 =====  =======================================================================
 Cycle  A fetch that misses, waiting for beats on its entry
@@ -178,12 +179,28 @@ v+3    Second transfer, ``fq_last`` high, ``fq_corrupt`` the verdict, if a
 
 A fetch accepted in cycle t with ``bp_redirect`` that hits, with a credit free,
 is on the north pins in t+4. Any other fetch that hits, with nothing older
-waiting and a credit free, is on the pins in t+4 as well, unless a line whose
-beats have both arrived has waited ``REFILL_WAIT`` (8) cycles to be written to
-the banks. That write then goes first and can delay the fetch by a few cycles,
-as the Kielce-IC specification, section Bank schedule, gives. A fetch that hits
-in the fill buffer sends its halves in t+4 and t+5 when a second credit is
-free, under the same condition.
+waiting and a credit free, is on the pins in t+4 as well, unless a line write
+goes first (below). A fetch that hits in the fill buffer sends its halves in t+4
+and t+5 when a second credit is free, under the same condition. A line write
+that goes first delays its second half only when the fetch was accepted with
+``bp_redirect`` while that write was already waiting.
+
+A line whose beats have both arrived, and which is not corrupt, is written to
+the banks in two cycles that fetches leave free, one line at a time. A write
+that has waited ``REFILL_WAIT`` (8) cycles goes ahead of every fetch except the
+first after a redirect. In a stream of bank hits each line written then costs
+two cycles without a transfer. When fetches read the fill buffer in every cycle
+until then, as in a loop over lines still in the fill buffer, it costs three.
+
+Complete lines are written in turn by entry index (``l2_a_source``), starting
+after the entry written last and wrapping from ``MISS_ENTRIES`` - 1 to 0, with
+entry 0 first after a core reset. A line whose later beat is on the south pins
+in cycle v is written by the end of cycle v + ``MISS_ENTRIES`` x
+(``REFILL_WAIT`` + 4), v + 288 at 24 entries. A fetch of the line accepted from
+that cycle on gets it in one transfer until the line is replaced. Each fetch
+accepted with ``bp_redirect`` and each fetch that hits in the fill buffer within
+that time can add one cycle. The bound holds while ``WAY_EN`` is not 0000 and
+unchanged, and no flush or invalidate acts.
 
 Two latency bounds hold:
 
@@ -339,7 +356,9 @@ are read by two packets, low byte first. A read of the low byte also keeps the
 high byte of the same snapshot, and the next read of the high byte returns the
 kept byte, so the pair is never torn. Each counter has its own kept byte, so
 reads of other registers may come between. The kept byte is cleared by a ring
-reset and kept through a core reset.
+reset and kept through a core reset. Events from the fall of ``ring_rst_n``
+until three core cycles after the ring logic leaves reset may or may not be
+counted.
 
 ===============  ===============================================================
 Counter          Counts

@@ -101,20 +101,29 @@ Refill wait           A refill that has waited ``REFILL_WAIT`` cycles writes
 Results
 -------
 
-The runs below used two threads on the shared 15-core machine.
+The runs below used two threads on the shared 15-core machine, beside a
+layout build (load average 4 to 7), on the RTL of commit eecc10e.
 
 ==========================  =========  ===========  ========
 Run                         States     Rules fired  Time (s)
 ==========================  =========  ===========  ========
-Message model               3,191,034  25,712,612   168
-Pipeline, change to 0000    1,419,296  8,054,531    151
-Pipeline, change to 01      2,143,798  11,420,692   189
+Message model               3,191,034  25,712,612   176
+Pipeline, change to 0000    2,619,586  14,804,147   269
+Pipeline, change to 01      3,947,230  20,872,660   369
 ==========================  =========  ===========  ========
 
 All three runs find no error with the rules listed below, and every cover is
-hit. The times move with the load on the machine, and a later run of the same
-models took 186, 144 and 238 s. ``make model`` takes 10 to 12 minutes with the
+hit. The times move with the load on the machine. The run with the change to
+01 took over five minutes here, about half of it in the liveness check, and
+stays inside the 600 s limit of ``make model``, which took 15 minutes with the
 three compiles.
+
+The pipeline model also fails, as it should, on two copies made for the
+refill's read-port rule: with every second half of a fill-buffer hit going
+ahead of a refill with priority ("refill starved" after 17 cycles), and with
+the refill wait cut from seven cycles to six ("refill starved" after 29 cycles,
+the worst case of one early second half and a first lookup after a redirect
+ahead of each of the refill's three steps).
 
 What the models leave out
 -------------------------

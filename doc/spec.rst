@@ -188,17 +188,20 @@ out to every macro. The banks at the end of each cycle go to the first of:
 The fill-buffer read port at the end of each cycle goes to the first of:
 
 #. a fetch lookup granted in F1 with a fill-buffer hit,
-#. the second half of a fill-buffer hit,
-#. the waiting fetch, for the next half it needs,
-#. the refill, in a cycle with no fetch lookup.
+#. the second half of a fill-buffer hit, unless a refill has priority that it
+   already had when the first half was read,
+#. the waiting fetch, for the next half it needs, unless a refill has priority,
+#. the refill, for its next row.
 
-While a refill has priority, the second-half and waiting-fetch reads wait too. A
-refill writes only data that it read itself. When the banks go to a fetch in the
-cycle after a refill read, the refill keeps the half in its own 256-bit register
-and writes it from there at the next edge where the banks are free, without a
-second read. A refill read is therefore never lost to a lookup, and redirects
-two cycles apart cannot hold off a refill that has waited ``REFILL_WAIT``
-cycles. A fetch delivers only rows that it read itself.
+The refill therefore also reads in a cycle whose banks go to a lookup that is
+not a fill-buffer hit. It never reads while it holds a half that is not yet
+written, except row 2e+1 at the edge of Write 0. A refill writes only data that
+it read itself. When the banks are not free in the cycle after a refill read,
+the refill keeps the half in its own 256-bit register and writes it from there
+at the next edge where the banks are free, without a second read. A refill read
+is therefore never lost to a lookup, and redirects two cycles apart cannot hold
+off a refill that has waited ``REFILL_WAIT`` cycles. A fetch delivers only rows
+that it read itself.
 
 Replay buffer and prefetch buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,10 +225,12 @@ Fill-buffer hit
 ~~~~~~~~~~~~~~~
 
 A fill-buffer hit reads its requested half at the edge that ends F1. In F2 it
-blocks fetch lookups and reads the other half as soon as a credit is free, and
-the two halves follow each other to the pins. A fill-buffer hit costs one
-bubble. It does not pass M and does not wait, and its entry is not released
-while either half is still to be read.
+blocks fetch lookups and reads the other half as soon as a credit is free. A
+refill that gains priority after the first half was read does not hold that
+read back, so the two halves follow each other to the pins. A fill-buffer hit
+costs one bubble. It does not pass M
+and does not wait, and its entry is not released while either half is still to
+be read.
 
 Waiting fetch
 ~~~~~~~~~~~~~
@@ -257,15 +262,16 @@ Credits
 The credit counter starts at ``FQ_CREDITS``. A credit is reserved when a fetch
 lookup is granted in F1, when the second half of a fill-buffer hit is read, and
 by the waiting fetch for its second half as soon as one is free after its first.
-``fq_credit`` is registered at the north edge and counted as free from the next
-cycle. A lookup that is squashed or replayed, a demand squashed in M and a
-waiting fetch squashed with a credit in hand return their credits in the cycle
-of the squash. Prefetch lookups reserve none.
+``fq_credit`` is registered at the north edge, and that register is added to the
+count at the next edge, so a credit on the pin in cycle c is free in c+2. A
+lookup that is squashed or replayed, a demand squashed in M and a waiting fetch
+squashed with a credit in hand return their credits in the cycle of the squash.
+Prefetch lookups reserve none.
 
-The loop from a grant in F1 to the reuse of that credit is 5 cycles when the
+The loop from a grant in F1 to the reuse of that credit is 6 cycles when the
 fetch queue returns the credit in the cycle after the transfer (grant in cycle
-1, transfer on the pins in 4, ``fq_credit`` in 5, free in 6). One block a cycle
-needs 5 credits, so 8 leave three spare for a transport stage or a slower
+1, transfer on the pins in 4, ``fq_credit`` in 5, free in 7). One block a cycle
+needs 6 credits, so 8 credits leave two spare for a transport stage or a slower
 return.
 
 Grant path
@@ -398,16 +404,21 @@ of every demand entry.
 Refill
 ------
 
-The refill unit takes one entry at a time, the lowest-index entry that is live,
-complete, not discard, not corrupt and not written, while the way enable mask is
-not 0000.
+The refill unit writes one entry at a time. An entry is pending while it is
+live, complete, not discard, not corrupt and not written, and the way enable
+mask is not 0000. Pending entries are taken in turn. At Take the refill chooses
+the first pending entry at or above its 5-bit register ``start``, else the
+lowest pending entry. ``start`` resets to 0 and moves to the entry after the one
+written at each Write 1, wrapping from ``MISS_ENTRIES`` - 1 to 0. A refill sent
+back to Take leaves ``start`` where it is.
 
 ==========  ====================================================================
 Step        Work
 ==========  ====================================================================
 Take        In three cycles, choose the entry, load its set and tag, and choose
             the victim from the set's valid bits and PLRU code as they stand.
-Read 0      Read row 2e at an edge where the read port is free.
+Read 0      Read row 2e at the first edge at which the read port goes to the
+            refill (see Bank schedule).
 Write 0     At the first edge after the read at which the banks are free,
             write half 0 to the victim's macros of sectors 0 and 1, write
             ``{parity, tag}`` to its tag macro and clear its valid bit. The
@@ -421,12 +432,37 @@ Write 1     At the first edge after the read of row 2e+1 at which the banks
 ==========  ====================================================================
 
 The way reads invalid between the two writes, so the refill can be split around
-lookups, and lookups of that set and way miss and go to the entry. A refill that
-has waited ``REFILL_WAIT`` cycles since it took its entry goes ahead of fetch
-lookups for its reads and writes. Only the first lookup after a redirect keeps
-priority over it, which holds the 5-cycle bound. A hot loop over two lines still
-in the fill buffer therefore lets their refills through and returns to full
-rate.
+lookups, and lookups of that set and way miss and go to the entry.
+
+A refill that has waited ``REFILL_WAIT`` cycles since it took its entry has
+priority. It then goes ahead of every fetch lookup but the first after a
+redirect, which holds the 5-cycle bound, and ahead of the waiting fetch's reads.
+A second half whose first half was read before the priority began still reads
+first, and a refill read that it displaces follows in the next cycle. Under
+priority only a first lookup after a redirect can begin a fill-buffer hit, and
+its second half waits for the refill. Otherwise redirects two cycles apart that
+hit the fill buffer would take the read port in every cycle. A hot loop over
+two lines still in the fill buffer therefore lets their refills through and
+returns to full rate.
+
+In a stream of bank hits the refill reads row 2e beside a lookup well before it
+has priority and keeps the half. Priority then stops fetch lookups only for
+Write 0, which also reads row 2e+1, and for Write 1, so a fill costs two fetch
+cycles. Where fill-buffer reads take the port in every cycle until the refill
+has priority, as in a hot loop over lines still in the fill buffer, the read of
+row 2e under priority makes a third.
+
+From Take to Write 1 a refill takes at most ``REFILL_WAIT`` + 4 cycles (12):
+three for Take, six more of waiting, then at most the read, Write 0 and Write 1
+under priority, or only the two writes when the half is already held. Each first
+lookup after a redirect while the refill has priority adds one cycle, and a
+second half begun before the priority adds at most one. Because entries are
+taken in turn, a complete entry is taken after at most ``MISS_ENTRIES`` - 1
+other refills. It is therefore written at most ``MISS_ENTRIES`` x
+(``REFILL_WAIT`` + 4) cycles after it becomes complete, 288 cycles at 24
+entries, plus one cycle for each such lookup or second half. This bound
+holds while no invalidate or way-mask change acts and no flush discards the
+entry under refill.
 
 An invalidate, any change of the way enable mask and the entry becoming discard
 send the refill back to Take. After a discard it takes another entry. After a
@@ -442,8 +478,10 @@ buffer.
 Each set has three PLRU bits. Bit 0 points to the pair holding the victim (0 for
 ways 0 and 1), bit 1 to the victim in ways 0 and 1, bit 2 to the victim in ways
 2 and 3. A fetch hit or a refill's Write 1 in way w points the bits away from w.
-Prefetch hits leave them alone. A pointer to a pair or way with nothing enabled
-takes the other branch. The codes reset to 000.
+A fetch hit touches when its lookup leaves F2 as a bank hit, so a hit that a
+redirect squashes in F3 has touched, and one squashed or replayed in F2 has
+not. Prefetch hits leave them alone. A pointer to a pair or way with nothing
+enabled takes the other branch. The codes reset to 000.
 
 Flush, invalidate and redirect
 ------------------------------
@@ -515,9 +553,8 @@ The outcome wherever two requests can meet on one line or one resource:
 | a discard entry            | its own request. The discard entry's beats are still not |
 |                            | written.                                                 |
 +----------------------------+----------------------------------------------------------+
-| Flush in the cycle a       | The promotion wins. The entry stays live, marked demand, |
-| demand promotes an         | in the demand queue.                                     |
-| unissued entry             |                                                          |
+| Flush in the cycle a       | The promotion wins. The entry stays live and marked      |
+| demand promotes an entry   | demand, and an unissued one joins the demand queue.      |
 +----------------------------+----------------------------------------------------------+
 | Miss meeting a refill of   | A lookup that read the banks before Write 1 misses,      |
 | its line                   | finds the entry live in M and waits on it. A lookup      |
@@ -539,8 +576,16 @@ The outcome wherever two requests can meet on one line or one resource:
 | for the banks              | ``REFILL_WAIT`` cycles goes ahead of every fetch lookup  |
 |                            | but the first after a redirect.                          |
 +----------------------------+----------------------------------------------------------+
-| Refill and fetch for the   | The fetch first. The refill reads in a cycle with no     |
-| read port                  | fetch lookup.                                            |
+| Refill and fetch for the   | A fill-buffer hit, a second half and the waiting fetch   |
+| read port                  | read first. The refill reads in any other cycle, a bank  |
+|                            | lookup's included, and keeps the half until the banks    |
+|                            | are free. A refill with priority goes ahead of the       |
+|                            | waiting fetch and of a second half begun under that      |
+|                            | priority, so halves begun before it stay together.       |
++----------------------------+----------------------------------------------------------+
+| Several complete entries   | Taken in turn by index, from the entry after the last    |
+| waiting for the refill     | one written, so each waits for at most                   |
+|                            | ``MISS_ENTRIES`` - 1 other refills.                      |
 +----------------------------+----------------------------------------------------------+
 | Hit and Write 1 updating   | The refill's touch is applied last, also when the hit's  |
 | one set's PLRU             | delayed touch lands at the edge after Write 1.           |
@@ -821,9 +866,9 @@ Size
 ~~~~
 
 The requirements ask for about 47,000 cells, with ``MISS_ENTRIES`` from 12 to
-24. The frozen RTL synthesizes to 41,449 cells at 24 entries, and the placed
-design of run r5 holds 60,356 cells in sign-off's count, once the clock tree,
-repair and hold buffers are in. The sign-off limits keep the planned size as a
+24. The RTL synthesizes to 41,135 cells at 24 entries (41,449 at the freeze),
+and the placed design of run r5 held 60,356 cells in sign-off's count, once
+the clock tree, repair and hold buffers were in. The sign-off limits keep the planned size as a
 ceiling of 94,000 cells, set on purpose at twice the first estimate, and the
 size check passes up to 1.5 times that figure. The check therefore bounds a
 runaway netlist only. The count that the requirements intend is held here and
@@ -860,16 +905,24 @@ Cells (um2)           Core (um2)  W (um)   H (um)   c (um)  North, middle, south
 ====================  ==========  =======  =======  ======  ==============================
 
 The frozen RTL reaches 52.03% utilization at an aspect of 1.600. The first and
-last rows show how the outline moves with the cell area. Cells fill 16% of the
+last rows show how the outline moves with the cell area. From the freeze on, the
+floorplan keeps the frozen core (``CORE_SIZE`` in the floorplan settings), so a
+later RTL change moves the utilization and not the outline. The RTL of the
+refill repair synthesizes to 41,135 cells of 5,493.4 um2, with 6,390 flops and
+345 clock gates, and fills the frozen core to 52.06%. Cells fill 16% of the
 area the macros leave. The rest carries the 512-bit buses, the repair and hold
 buffers and the free sites the B0 ECO needs.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit abe3845. From then on an RTL change needs a reason
+The RTL was frozen at commit abe3845. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit and
-its run record. The outline that 52% initial utilization gives for it is:
+its run record. The only change since is the refill repair (commits 3621e84,
+0fbe017 and eecc10e, run record r19): the refill's read-port rule, the second
+half of a fill-buffer hit under the refill's priority and the order of complete
+entries (section Refill). The outline that 52% initial utilization gave at the
+freeze, which every later layout keeps, is:
 
 =======  ==========  ===========  ===========
 Outline  Width (um)  Height (um)  Area (um2)
@@ -1284,9 +1337,9 @@ The models take one further rule that the RTL does not follow yet:
   which the request is loaded into the A output register (Grant path). An L2
   that keeps the interface rules never sends one.
 
-With two threads the message model explores 3,191,034 states in 168 s, and the
-pipeline model 1,419,296 states in 151 s with the change to 0000 and 2,143,798
-states in 189 s with the change to a single way. No run finds an error with the
+With two threads the message model explores 3,191,034 states, and the pipeline
+model 2,619,586 states with the change to 0000 and 3,947,230 with the change to
+a single way (Kielce-IC protocol models, section Results, gives the times). No run finds an error with the
 rules above, and every cover is hit.
 
 Each model was also run with one rule broken at a time, and every such run
