@@ -48,6 +48,7 @@ type
     hit: boolean;
     hit_data: array [Half] of Line;
     fill_hit: boolean;           -- requested half read from the fill buffer in F1
+    fill_early: boolean;         -- that read came before the refill had priority
     fill_data: Datum;
     fill_entry: Entry;
     waiting: boolean;            -- demand waiting in M for a free entry
@@ -67,6 +68,7 @@ type
     valid: boolean;
     token: Token;
     entry: Entry;
+    early: boolean;
   end;
 
   Waiter: record
@@ -157,6 +159,7 @@ type
     credit_return: boolean;
     refill: Refill;
     refill_wait: 0 .. REFILL_WAIT;
+    refill_start: Entry;         -- entry after the last one written
     overdue: 0 .. OVERDUE_LIMIT; -- ghost
     bank_grant: BankGrant;       -- schedule of the coming cycle, a function of the rest
     port_grant: PortGrant;
@@ -233,6 +236,19 @@ begin
   return x.second.valid | (x.f2.valid & x.f2.kind = FETCH & x.f2.fill_hit);
 end;
 
+function second_early(var x: Machine): boolean;
+begin
+  if x.second.valid then
+    return x.second.early;
+  end;
+  return x.f2.fill_early;
+end;
+
+function refill_priority(var x: Machine): boolean;
+begin
+  return x.refill.phase != IDLE & x.refill_wait = REFILL_WAIT;
+end;
+
 function refill_candidate(var x: Machine; e: Entry): boolean;
 begin
   return complete(x, e) & !x.entry[e].discard & !x.entry[e].corrupt
@@ -256,8 +272,9 @@ end;
 -- after a redirect, a refill that has waited REFILL_WAIT cycles, a fetch
 -- lookup, a refill write, a prefetch lookup. The read port goes to the
 -- lookup's fill-buffer half, the second half of a fill-buffer hit, the
--- waiting fetch, and the refill in a cycle with no fetch lookup. A refill
--- with priority goes ahead of the second-half and waiting-fetch reads.
+-- waiting fetch, then the refill, a bank lookup's cycle included. A refill
+-- with priority goes ahead of the waiting fetch, and of a second half whose
+-- first half was read under that priority.
 function bank_schedule(var x: Machine): BankGrant;
 var blocked: boolean;
 begin
@@ -306,19 +323,15 @@ begin
       return LOOKUP_HALF;
     end;
   end;
-  priority := x.refill.phase != IDLE & x.refill_wait = REFILL_WAIT;
-  if priority & !lookup
-     & (x.refill.phase = NEED_READ | bank = REFILL_WRITE & x.refill.half = 0) then
-    return REFILL_READ;
-  end;
-  if !priority & second_pending(x) & x.credits > 0 & !x.redirect_act then
+  priority := refill_priority(x);
+  if !lookup & second_pending(x) & x.credits > 0 & !x.redirect_act & (second_early(x) | !priority) then
     return SECOND_HALF;
   end;
   if !priority & x.wait.valid & !x.redirect_act & has_half(x, x.wait.entry, next_half(x))
      & (x.wait.sent = 0 | x.credits > 0) then
     return WAIT_HALF;
   end;
-  if !lookup & (x.refill.phase = NEED_READ | bank = REFILL_WRITE & x.refill.half = 0) then
+  if x.refill.phase = NEED_READ | bank = REFILL_WRITE & x.refill.half = 0 then
     return REFILL_READ;
   end;
   return NO_PORT;
@@ -805,10 +818,12 @@ begin
       assert !ic.m.valid "M stage overrun";
       ic.m := old.f2;
       ic.m.waiting := false;
+      undefine ic.m.fill_early;
       if old.f2.kind = FETCH & old.f2.fill_hit & !(port = SECOND_HALF & !old.second.valid) then
         ic.second.valid := true;
         ic.second.token := old.f2.token;
         ic.second.entry := old.f2.fill_entry;
+        ic.second.early := old.f2.fill_early;
       end;
     end;
   end;
@@ -843,6 +858,7 @@ begin
       e := fill_hit_entry(old, l);
       assert !ic.f2.hit "fill-buffer hit on a cached line";
       ic.f2.fill_entry := e;
+      ic.f2.fill_early := !refill_priority(old);
       ic.f2.fill_data := old.fill[e][l];
       assert !isundefined(ic.f2.fill_data.line) "fill-buffer row read before it was written";
       assert ic.f2.fill_data.line = l & ic.f2.fill_data.half = l "fill-buffer hit read wrong data";
@@ -888,9 +904,13 @@ begin
 
   -- REFILL
   -- The refill keeps the half it read in its own register until the banks
-  -- are free to write it. A cycle lost to a lookup then costs no new read,
-  -- so redirects two cycles apart cannot hold a refill off.
+  -- are free to write it, so a read beside a bank lookup is never lost.
   cover "refill holds its half over a lost cycle" old.refill.phase = HAVE_DATA & bank != REFILL_WRITE;
+  cover "refill reads beside a bank lookup" port = REFILL_READ & lookup;
+  cover "second half goes ahead of a waited refill read"
+    port = SECOND_HALF & old.refill.phase = NEED_READ & old.refill_wait = REFILL_WAIT;
+  cover "second half begun under priority waits for the refill"
+    port = REFILL_READ & second_pending(old) & !second_early(old) & old.credits > 0 & !old.redirect_act;
   cover "waited refill takes the banks from a fetch lookup"
     bank = REFILL_WRITE & old.refill_wait = REFILL_WAIT & (old.f0.valid | old.replay.valid) & !old.redirect_act;
   cover "first lookup after a redirect beats a waited refill"
@@ -902,10 +922,18 @@ begin
     if refill_ready(old) then
       target := ENTRIES;
       for x: Entry do
+        if target = ENTRIES & x >= old.refill_start & refill_candidate(old, x) then
+          target := x;
+        end;
+      end;
+      for x: Entry do
         if target = ENTRIES & refill_candidate(old, x) then
           target := x;
         end;
       end;
+      -- only a refill sent back by the change to 01 meets two pending entries
+      cover "refill takes an entry above a lower pending one"
+        MASK_CHANGE_TO = 2 | exists x: Entry do x < target & refill_candidate(old, x) end;
       ic.refill.phase := NEED_READ;
       ic.refill.entry := target;
       ic.refill.half := 0;
@@ -944,16 +972,23 @@ begin
         ic.bank[old.refill.way].data[1] := old.refill.data.line;
         ic.bank[old.refill.way].valid := true;
         ic.entry[target].written := true;
+        ic.refill_start := target = ENTRIES - 1 ? 0 : target + 1;
         clear_refill();
       end;
     end;
     if port = REFILL_READ then
+      assert old.refill.phase = NEED_READ | bank = REFILL_WRITE & old.refill.half = 0
+        "refill read while it holds an unwritten half";
       ic.refill.phase := HAVE_DATA;
       ic.refill.data := old.fill[target][ic.refill.half];
     end;
   end;
 
   -- refill wait since the refill took its entry, and the ghost bound on it
+  -- Under priority the refill needs three cycles of its own (its read, Write 0
+  -- with the read of the second half, and Write 1). A first lookup after a
+  -- redirect can go ahead of each of them and a second half begun before the
+  -- priority can take the read port once, so Write 1 comes by the seventh cycle.
   if old.refill.phase = IDLE | old.inval_act | !live(ic, old.refill.entry) | ic.refill.phase = IDLE then
     ic.refill_wait := 0;
     ic.overdue := 0;
@@ -1185,6 +1220,7 @@ begin
   ic.credit_return := false;
   ic.refill.phase := IDLE;
   ic.refill_wait := 0;
+  ic.refill_start := 0;
   ic.overdue := 0;
   ic.bank_grant := NO_BANK;
   ic.port_grant := NO_PORT;

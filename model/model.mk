@@ -35,7 +35,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # exits with 0.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	@rm -f $@
-	timeout $(MODEL_TIMEOUT) ./$< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 60 $(MODEL_BUILD)/$*.log; echo "model: $* failed"; exit 1; }
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 60 $(MODEL_BUILD)/$*.log; echo "model: $* failed"; exit 1; }
 	@grep -q 'No error found' $(MODEL_BUILD)/$*.log || { tail -n 60 $(MODEL_BUILD)/$*.log; echo "model: $* gave no verdict"; exit 1; }
 	@echo "model: $* $$(grep -A 2 'State Space Explored' $(MODEL_BUILD)/$*.log | tail -n 1 | tr -s ' \t' ' ')"
 	@touch $@
