@@ -4,6 +4,7 @@ package ic_tb_pkg;
   localparam int FQ_CREDITS     = 8;
   localparam int DEMAND_ENTRIES = 4;
   localparam int LATENCY_BOUND  = 5;
+  localparam int REFILL_WAIT    = 8;
   localparam int MAX_ERRORS     = 30;
 
   // A reset pin change reaches the logic at the third rising edge of its clock after it, or the

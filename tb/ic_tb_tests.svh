@@ -2943,6 +2943,330 @@
     end_test();
   endtask
 
+  // FILL COST
+  // Fills that complete during a full-rate stream of bank hits, with every credit back in the
+  // cycle after its transfer. A fill may take fetch cycles only for its two bank writes, so the
+  // stream loses at most two transfers a fill. Each write needs a cycle without a fetch lookup,
+  // so fewer than two lost transfers a fill means that a fill was written outside the stream.
+  logic [7:0]  stream_set[8];
+  logic [32:0] stream_tag[8];
+
+  task automatic fill_cost_round(logic [7:0] set[$], logic [32:0] tag[$], int length);
+    int     tickets[$];
+    int     fills;
+    longint span;
+    longint stalls;
+    fills = set.size();
+    l2.hold_prefetch_d = 1;
+    foreach (set[i]) begin
+      void'(prefetch(set[i], tag[i]));
+    end
+    wait_l2_requests(fills);
+    cycles(4);
+
+    for (int i = 0; i < length; i++) begin
+      tickets.push_back(fetch(stream_set[i % 8], stream_tag[i % 8], 2'(stimulus.range(0, 3)), 0, EXPECT_HIT));
+    end
+    wait_done(tickets[40]);
+    l2.hold_prefetch_d = 0;
+    wait_done(tickets[length - 1], length + 1000);
+
+    span = model.done_at[tickets[length - 1]] - model.done_at[tickets[0]] + 1;
+    stalls = span - length;
+    note($sformatf("%0d fills in a stream of %0d bank hits: %0d cycles without a transfer, at most %0d allowed",
+                   fills, length, stalls, 2 * fills));
+    if (stalls > 2 * fills) begin
+      report_error($sformatf("%0d fills stopped a full-rate stream of hits for %0d cycles, more than two a fill",
+                             fills, stalls));
+    end
+    if (stalls < 2 * fills) begin
+      report_error($sformatf("only %0d cycles without a transfer for %0d fills, so a fill fell outside the stream",
+                             stalls, fills));
+    end
+
+    // Every fill must now be in the banks.
+    wait_quiet();
+    foreach (set[i]) begin
+      void'(fetch(set[i], tag[i], 2'(stimulus.range(0, 3)), 0, EXPECT_HIT));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_fill_cost();
+    logic [7:0]  set[$];
+    logic [32:0] tag[$];
+    logic [7:0]  own_sets[$];
+    begin_test("fill_cost", "a fill, and a burst of prefetch fills, in a full-rate stream of bank hits");
+    l2.latency_min = 4;
+    l2.latency_max = 4;
+    l2.second_gap_max = 0;
+    wait_quiet();
+
+    // eight resident lines, sets A0 to A7
+    for (int i = 0; i < 8; i++) begin
+      stream_set[i] = 8'ha0 + 8'(i);
+      stream_tag[i] = clean_tag(stream_set[i]);
+      if (!reserved_set.exists(stream_set[i])) begin
+        reserved_set[stream_set[i]] = 1;
+        own_sets.push_back(stream_set[i]);
+      end
+      void'(fetch(stream_set[i], stream_tag[i], 2'(stimulus.range(0, 3))));
+    end
+    wait_quiet();
+
+    // one fill, line of set C0
+    set.push_back(8'hc0);
+    if (!reserved_set.exists(8'hc0)) begin
+      reserved_set[8'hc0] = 1;
+      own_sets.push_back(8'hc0);
+    end
+    tag.push_back(clean_tag(set[0]));
+    fill_cost_round(set, tag, 300);
+
+    // a fill for every prefetch entry
+    set.delete();
+    tag.delete();
+    for (int i = 0; i < miss_entries - DEMAND_ENTRIES; i++) begin
+      set.push_back(free_set());
+      reserved_set[set[i]] = 1;
+      own_sets.push_back(set[i]);
+      tag.push_back(clean_tag(set[i]));
+    end
+    fill_cost_round(set, tag, 1500);
+
+    foreach (own_sets[i]) begin
+      reserved_set.delete(own_sets[i]);
+    end
+    default_knobs();
+    end_test();
+  endtask
+
+  // REFILL ORDER
+  // Every prefetch entry completes while the predictor keeps two new lines waiting, every third
+  // with a redirect, so the demand entries keep completing. Complete entries are taken in turn,
+  // so each line must be in the banks MISS_ENTRIES x (REFILL_WAIT + 4) cycles after it
+  // completes. A redirect lookup or a second half in a refill's priority period holds the
+  // refill back by one cycle, so the bench adds one cycle for every redirect sent and every
+  // probe since the first line completed, which bounds both from above. Two more cycles let
+  // the second beat reach the entry. A probe is a redirected fetch of the line, which must come
+  // back as one bank-hit transfer, not as two halves from the fill buffer.
+  task automatic test_refill_order();
+    logic [7:0]  set[$];
+    logic [32:0] tag[$];
+    int          source[$];
+    longint      completed[$];
+    int          entries;
+    int          first_log;
+    longint      started;
+    longint      first_complete;
+    longint      last_complete;
+    longint      deadline;
+    longint      first_probe_at;
+    int          bound;
+    int          sent;
+    int          redirects;
+    int          probes;
+    int          probe;
+    int          next;
+    int          in_banks;
+    int          incomplete;
+    begin_test("refill_order", "complete prefetch lines written in turn during demand misses with redirects");
+    l2.latency_min = 1;
+    l2.latency_max = 1;
+    l2.second_gap_max = 0;
+    wait_quiet();
+
+    // every prefetch entry requested, its beats held
+    entries = miss_entries - DEMAND_ENTRIES;
+    l2.hold_prefetch_d = 1;
+    for (int i = 0; i < entries; i++) begin
+      set.push_back(free_set());
+      reserved_set[set[i]] = 1;
+      tag.push_back(clean_tag(set[i]));
+      void'(prefetch(set[i], tag[i]));
+    end
+    wait_l2_requests(entries);
+    first_log = l2.line_log.size();
+    foreach (set[i]) begin
+      source.push_back(l2.request_source[line_of(tag[i], set[i])]);
+      completed.push_back(-1);
+    end
+
+    // stream of misses, beats released after 40 cycles, then one probe a line
+    bound = miss_entries * (REFILL_WAIT + 4);
+    started = cycle;
+    first_complete = -1;
+    last_complete = -1;
+    deadline = -1;
+    first_probe_at = -1;
+    sent = 0;
+    redirects = 0;
+    probes = 0;
+    probe = 0;
+    next = 0;
+    in_banks = 0;
+    while (next < entries && cycle < started + 4000) begin
+      if (cycle == started + 40) begin
+        l2.hold_prefetch_d = 0;
+      end
+
+      // A probe in flight takes no redirect behind it, which would squash it.
+      if (predictor.waiting() < 2) begin
+        bit redirect;
+        redirect = sent % 3 == 2 && probe == 0;
+        void'(fetch(free_set(), new_tag(), 2'(stimulus.range(0, 3)), redirect, EXPECT_MISS));
+        sent++;
+        if (redirect && first_complete >= 0) begin
+          redirects++;
+        end
+      end
+
+      incomplete = 0;
+      foreach (source[i]) begin
+        if (completed[i] < 0 && l2.grants[source[i]] == null) begin
+          completed[i] = cycle;
+          if (first_complete < 0) begin
+            first_complete = cycle;
+          end
+          last_complete = cycle;
+        end
+        if (completed[i] < 0) begin
+          incomplete++;
+        end
+      end
+      if (incomplete == 0) begin
+        deadline = last_complete + 2 + bound + redirects + probes;
+      end
+
+      if (probe != 0 && model.done(probe)) begin
+        if (model.squashed_ticket.exists(probe)) begin
+          report_error($sformatf("probe of entry %0d was squashed", source[next]));
+        end
+        else if (model.whole_block[probe]) begin
+          in_banks++;
+        end
+        else begin
+          report_error($sformatf("line of entry %0d still in the fill buffer %0d cycles after it completed (bound %0d)",
+                                 source[next], model.accepted_at[probe] - completed[next], deadline - completed[next]));
+        end
+        probe = 0;
+        next++;
+      end
+      if (probe == 0 && next < entries && deadline >= 0 && cycle >= deadline) begin
+        probe = fetch(set[next], tag[next], 2'(stimulus.range(0, 3)), 1, EXPECT_ANY);
+        probes++;
+        if (first_probe_at < 0) begin
+          first_probe_at = cycle;
+        end
+      end
+      cycles(1);
+    end
+    note($sformatf("%0d of %0d lines in the banks at their probes; %0d misses sent", in_banks, entries, sent));
+    note($sformatf("lines complete from cycle %0d to %0d, probes from cycle %0d, bound %0d cycles from the last",
+                   first_complete, last_complete, first_probe_at, deadline - last_complete));
+    if (next < entries) begin
+      report_error($sformatf("only %0d of %0d probes done in 4000 cycles", next, entries));
+    end
+
+    wait_quiet();
+    foreach (set[i]) begin
+      if (requests_of(line_of(tag[i], set[i]), first_log) != 0) begin
+        report_error($sformatf("prefetched line %010h requested again", line_of(tag[i], set[i])));
+      end
+      reserved_set.delete(set[i]);
+    end
+    default_knobs();
+    end_test();
+  endtask
+
+  // FILL-BUFFER HIT HALVES
+  // A hot loop over lines still in the fill buffer keeps the read port busy in every cycle, so
+  // each refill goes only when it has priority. The second half of every fill-buffer hit must
+  // still follow its first half in the next cycle. Bank hits run while the beats arrive, so
+  // that the refills are still waiting when the loop starts.
+  task automatic test_fill_hit_pairs();
+    logic [7:0]  set[$];
+    logic [32:0] tag[$];
+    int          tickets[$];
+    int          lines;
+    int          length;
+    int          hits;
+    int          split;
+    int          apart;
+    int          during;
+    bit          seen_split[int];
+    bit          seen_whole[int];
+    begin_test("fill_hit_pairs", "halves of fill-buffer hits together while refills take priority");
+    l2.latency_min = 4;
+    l2.latency_max = 4;
+    l2.second_gap_max = 0;
+    wait_quiet();
+
+    lines = miss_entries - DEMAND_ENTRIES;
+    length = 20 * lines;
+    l2.hold_prefetch_d = 1;
+    for (int i = 0; i < lines; i++) begin
+      set.push_back(free_set());
+      reserved_set[set[i]] = 1;
+      tag.push_back(clean_tag(set[i]));
+      void'(prefetch(set[i], tag[i]));
+    end
+    wait_l2_requests(lines);
+    cycles(4);
+
+    // bank hits until every line is complete
+    hits = 0;
+    while (l2.grants_active() > 0 && hits < 1000) begin
+      if (predictor.waiting() < 2) begin
+        void'(fetch_warm(hits % warm_set.size()));
+        hits++;
+      end
+      if (hits == 8) begin
+        l2.hold_prefetch_d = 0;
+      end
+      cycles(1);
+    end
+    if (l2.grants_active() > 0) begin
+      report_error($sformatf("%0d prefetch grants still owed after %0d bank hits", l2.grants_active(), hits));
+    end
+
+    for (int i = 0; i < length; i++) begin
+      tickets.push_back(fetch(set[i % lines], tag[i % lines], 2'(stimulus.range(0, 3))));
+    end
+    wait_done(tickets[length - 1], 4000);
+
+    split = 0;
+    apart = 0;
+    foreach (tickets[i]) begin
+      if (!model.whole_block[tickets[i]]) begin
+        split++;
+        seen_split[i % lines] = 1;
+        if (model.done_at[tickets[i]] != model.first_at[tickets[i]] + 1) begin
+          apart++;
+          report_error($sformatf("fill-buffer hit #%0d: second half %0d cycles after the first",
+                                 tickets[i], model.done_at[tickets[i]] - model.first_at[tickets[i]]));
+        end
+      end
+      else if (seen_split.exists(i % lines)) begin
+        seen_whole[i % lines] = 1;
+      end
+    end
+    during = seen_whole.size();
+    note($sformatf("%0d fetches over %0d lines: %0d fill-buffer hits, %0d with halves apart", length, lines, split, apart));
+    note($sformatf("%0d of %0d lines written during the loop", during, lines));
+    if (during < lines / 2) begin
+      report_error($sformatf("only %0d of %0d lines were written during the loop, so few refills met fill-buffer hits",
+                             during, lines));
+    end
+
+    wait_quiet();
+    foreach (set[i]) begin
+      reserved_set.delete(set[i]);
+    end
+    default_knobs();
+    end_test();
+  endtask
+
   // RUNS
   task automatic final_report();
     wait_quiet();
@@ -3052,10 +3376,15 @@
         test_counters();
       end
       // Redirects two cycles apart over a waited refill. A refill that dropped a read whose
-      // write lost the banks never wrote the line here.
+      // write lost the banks never wrote the line here. Then the fetch cycles that fills take
+      // from a stream of hits, the order in which complete entries are written, and the halves
+      // of fill-buffer hits beside refills with priority.
       "refill_starvation": begin
         warm_up(16);
         test_refill_under_redirects(1);
+        test_fill_cost();
+        test_refill_order();
+        test_fill_hit_pairs();
       end
       "none": begin
       end
