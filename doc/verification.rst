@@ -83,6 +83,8 @@ Run                           Tests and review items
                               redirected hits every second cycle over a refill
                               that has waited ``REFILL_WAIT`` cycles, and the
                               line must be a bank hit 31 cycles after its beats.
+                              fill_cost, refill_order, fill_hit_pairs: the
+                              refill's cost, order and read port (below).
 ============================  ==================================================
 
 Every run ends, where it has no reset in the middle, by reading the five status
@@ -159,8 +161,10 @@ equal in every cycle:
   miss unit joined to the real refill, with the way-enable register built
   as the line state builds it and ``scan_en`` low, proves that
   ``refill_written`` names only a live, complete and undiscarded entry
-  (``abc pdr``, 8 s), and the same check fails on a refill whose abort loses
-  its entry check.
+  (``abc pdr``, 13 s on the refill of the refill repair, whose entry order it
+  covers), and the same check fails on a refill whose abort loses its entry
+  check (bmc, step 10). The proof leaves the refill's read and write grants
+  free, so the schedule in ``ic_fetch`` is not part of it.
 - Mutant 101 also needs an L2 that sends no beat for the request still held
   on the A pins. An L2 that broke this rule could complete and release that
   entry early, and 24 entries could then wait unissued. This is a rule of the
@@ -214,6 +218,37 @@ run, ``+test=refill_starvation +seed=12``. With a refill that dropped a read
 whose write lost the banks, the line was still served from the fill buffer 31
 cycles after its beats and the run failed. The refill now keeps the half it read
 until the banks are free, and the run passes with the others.
+
+The same run then checks the refill's cost, order and read port, with three
+tests that fail on the RTL of commit abe3845 and pass on the current RTL
+(run record r19):
+
+==============  ==============================================  ==========  ===========
+Test            What must hold                                  abe3845     Current RTL
+==============  ==============================================  ==========  ===========
+fill_cost       A fill, then one per prefetch entry (20),       3 and 60    2 and 40
+                completing during bank hits at one fetch a
+                cycle, costs exactly two cycles without a
+                transfer each
+refill_order    Every prefetch line, complete while demand      1 of 20     20 of 20
+                misses go on (every third redirected), is a
+                bank hit once ``MISS_ENTRIES`` x
+                (``REFILL_WAIT`` + 4) cycles have passed, plus
+                two and one for each redirect or probe
+fill_hit_pairs  In a loop over 20 lines still in the fill       4 of 46     0 of 46
+                buffer while their refills take priority, each  apart       apart
+                second half follows its first in the next
+                cycle
+==============  ==============================================  ==========  ===========
+
+Seeds 1 to 21 of the run give the same figures on the current RTL, and each
+check fired once on a bad input made in a scratch copy. The deadline of
+refill_order counts every redirect and probe since the first line completed,
+about 475 cycles in this run, while every line was in the banks within 190. An
+order that is bounded but up to about 2.5 times slower would therefore pass.
+The bench runs at 24 entries only, because the sign-off bench takes no
+parameter, so the order at 12 entries is not simulated. The L2 agent completes
+the burst's lines about one every two cycles, not every three.
 
 Own checks
 ----------
