@@ -84,10 +84,11 @@ ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PAS
 # left or setup at SS is under ECO_SETUP_GOAL ps, at most ECO_ROUNDS in all. With a repair margin
 # of 10 ps and a round only on a miss, clean builds of the same RTL and scripts ended at +3.5 ps (run
 # r12) and +7.5 ps (run r9, and a clean build of release 1.0); setup is now repaired to 20 ps, and
-# the stage goes on until it ends at 10 ps or more.
+# the stage goes on until it ends at 10 ps or more. The refill repair's layout ended its first three
+# rounds at -12.8, -24.1 and -14.8 ps (run r19), so up to six rounds are allowed.
 ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
   ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_SETUP_GOAL=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
-  ECO_PORT_TRIM=20 ECO_ROUNDS=4 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
+  ECO_PORT_TRIM=20 ECO_ROUNDS=6 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
 
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.

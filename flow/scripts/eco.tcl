@@ -127,7 +127,9 @@ for {set round 1} {1} {incr round} {
     trim_port_registers
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  # Buffer removal crashed in its slew estimate (Resizer::stitchTrees, signal 11) in round 4 of run
+  # r19, and had removed no buffer in the rounds before, so it is left out as in the B0 stage.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   # A resized cell keeps its origin and can then overlap a neighbour (hold33986 on run r7's routed
   # database), so resized cells are legalized with the new ones.
