@@ -261,3 +261,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 markers in 18 A0 and 19 B0 draws; A0 359 and B0 363 of 620 windows (271 and 273 of the 328 mostly rows)
      - as r17
      - `r18 <r18_drc_draws.rst>`_
+   * - r19
+     - eecc10e (refill repair), flow of b50a0c3
+     - Detailed routing of the repaired RTL from empty in the frozen outline; A0's ECO stopped in round 4 on a resizer crash and runs again without buffer removal
+     - -14.8 (A0, SS, after ECO round 3)
+     - -19.2
+     - -1.6 (FF, after detailed routing)
+     - 0 at global route
+     - 0 after detailed routing
+     - 33,625, after ECO round 3
+     - `r19 <r19_refill_repair.rst>`_

@@ -18,6 +18,17 @@ the 195.4 by 310.0 um die.
 
 ## Status
 
+The RTL has changed since the last release: the refill repair (commits 3621e84,
+0fbe017 and eecc10e, run record [r19](runs/r19_refill_repair.rst)). A fill that
+completes during a stream of hits now costs two fetch cycles instead of three,
+and complete entries are written in turn, so a complete prefetch line is no
+longer passed over while demand misses go on. Three new tests show both faults
+on the old RTL and pass on the new. The layout of the repaired RTL from an empty
+build folder is not finished: its ECO stage stopped on a tool crash in round 4
+(run r19) and is being run again. Until it signs off, the current RTL has no
+signed-off layout, and the committed views, runs/signoff.csv and the targets
+table below are still release 1.0.2's, built from the RTL of abe3845.
+
 Release 1.0.2 (commit d7bacfb, run r17, [release notes](doc/release_1.0.2.rst))
 is the last release. One `make signoff SIGNOFF_FLAGS=--release` in a fresh
 clone of d7bacfb with an empty build folder built every stage of A0 and B0
@@ -65,6 +76,15 @@ Closed since release 1.0:
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
+- The refill repair's layout and sign-off of A0 and B0 (run r19), and with
+  them new views, runs/signoff.csv rows, release notes and integration notes.
+- Sign-off's mutant check keeps a new survivor in the refill's entry order
+  (mutant 4 of all modules: `start` wraps after entry 22 instead of 23), which
+  the refill_order test's loose deadline does not see. A test of the order
+  itself is needed.
+- In a loop over lines still in the fill buffer, fill-buffer reads hold the
+  read port until the refill has priority, so a fill costs three fetch cycles
+  there (two in a stream of bank hits).
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back 18.7 ps of round
   1's in run r16).
@@ -87,9 +107,10 @@ Open:
   and the SRAMs' typical-only timing and planning power figures, which make
   every SRAM path and the power and IR figures estimates.
 
-The RTL is frozen at commit abe3845, with a core of 191.052 by 305.640 um
-(58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2); see the
-specification's section RTL freeze. signoff/pending is empty; no locked
+The RTL was frozen at commit abe3845, with a core of 191.052 by 305.640 um
+(58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2), which the
+floorplan keeps for later RTL; the refill repair is the only change since (the
+specification's section RTL freeze). signoff/pending is empty; no locked
 limit misstates the requirements.
 
 Closed before release 1.0, and still true: the specification, interface,
@@ -105,8 +126,9 @@ clean clone of e4fa2eb in about 15 minutes, and on clean clones of later commits
 
 ## Targets against results
 
-Sign-off figures are release 1.0.2's release run (run r17, commit d7bacfb),
-and the own scripts' figures are from the same run. B0's own limits (hold
+Sign-off figures are release 1.0.2's release run (run r17, commit d7bacfb,
+RTL of abe3845), and the own scripts' figures are from the same run. They are
+not yet renewed for the refill repair. B0's own limits (hold
 uncertainty 10 ps, data transition 120 ps) are in its SDCs.
 
 | Target | Specification | A0 (release 1.0.2) | B0 (release 1.0.2) |
