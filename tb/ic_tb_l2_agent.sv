@@ -20,6 +20,7 @@ class ic_tb_l2_agent;
   int d_idle_percent;
   int single_percent;      // chance of a single-bit error in each word of a clean line
   int garbage_percent;     // chance that a surely discarded grant carries wrong data
+  int beat_limit[32];      // beats of each source that may be sent, 2 for the whole grant
 
   // PIN DRIVES
   bit           a_ready;
@@ -92,6 +93,9 @@ class ic_tb_l2_agent;
     d_idle_percent = 0;
     single_percent = 0;
     garbage_percent = 50;
+    foreach (beat_limit[source]) begin
+      beat_limit[source] = 2;
+    end
     a_ready = 0;
     d_valid = 0;
     d_data = '0;
@@ -530,7 +534,7 @@ class ic_tb_l2_agent;
       return;
     end
     for (int source = 0; source < 32; source++) begin
-      if (grants[source] != null && grants[source].beats_sent < 2 && grants[source].due <= at
+      if (grants[source] != null && grants[source].beats_sent < beat_limit[source] && grants[source].due <= at
           && !(hold_prefetch_d && source >= DEMAND_ENTRIES)) begin
         candidates.push_back(source);
       end

@@ -356,6 +356,9 @@
     l2.d_idle_percent = 0;
     l2.single_percent = 0;
     l2.garbage_percent = 50;
+    foreach (l2.beat_limit[source]) begin
+      l2.beat_limit[source] = 2;
+    end
     fetch_queue.delay_min = 1;
     fetch_queue.delay_max = 1;
     fetch_queue.stall = 0;
@@ -3267,6 +3270,243 @@
     end_test();
   endtask
 
+  // REFILL TURN
+  // Entry first, entry first + 1 and the lowest prefetch entry get their second beats in that
+  // order, one cycle apart, during bank hits. The refill of the first needs three cycles of Take
+  // and three edges after it, so the other two are complete when the first is written, and
+  // first + 1 must then be written before the lower entry. Probes of the three lines run in a
+  // fixed rotation. A line in the banks comes back as one transfer and a line in the fill buffer
+  // as two halves, and lookups go in request order, so a whole probe of one line ahead of a
+  // split probe of another shows which was written first. The probes also show whether the
+  // case was reached, and the test fails if it was not.
+  task automatic refill_turn_round(int first);
+    logic [7:0]  set[$];
+    logic [32:0] tag[$];
+    int          entry[3];        // first, first + 1, lower
+    int          line[3];
+    longint      completed[3];
+    int          last_split[3];
+    int          first_whole[3];
+    bit          whole_seen[3];
+    int          rotation[4];
+    int          probe_ticket[$];
+    int          probe_role[$];
+    int          others[$];
+    int          entries;
+    int          first_log;
+    int          waited;
+    int          hits;
+    int          last_hit;
+    longint      started;
+    longint      ready;
+    entries = miss_entries - DEMAND_ENTRIES;
+    entry = '{first, first + 1, DEMAND_ENTRIES};
+    line = '{-1, -1, -1};
+    rotation = '{0, 1, 0, 2};
+
+    // every prefetch entry requested, its beats held
+    l2.hold_prefetch_d = 1;
+    for (int i = 0; i < entries; i++) begin
+      set.push_back(free_set());
+      reserved_set[set[i]] = 1;
+      tag.push_back(clean_tag(set[i]));
+      void'(prefetch(set[i], tag[i]));
+    end
+    wait_l2_requests(entries);
+    first_log = l2.line_log.size();
+    foreach (set[i]) begin
+      int source;
+      bit chosen;
+      source = l2.request_source[line_of(tag[i], set[i])];
+      chosen = 0;
+      foreach (entry[role]) begin
+        if (source == entry[role]) begin
+          line[role] = i;
+          chosen = 1;
+        end
+      end
+      if (!chosen) begin
+        others.push_back(i);
+      end
+    end
+
+    if (line[0] < 0 || line[1] < 0 || line[2] < 0) begin
+      report_error($sformatf("no prefetched line has entry %0d, %0d or %0d", entry[0], entry[1], entry[2]));
+      l2.hold_prefetch_d = 0;
+    end
+    else begin
+      // the three send their first beats only, the others complete and are written
+      foreach (entry[role]) begin
+        l2.beat_limit[entry[role]] = 1;
+      end
+      l2.hold_prefetch_d = 0;
+      waited = 0;
+      while (!(l2.grants_active() == 3 && first_beats_sent(entry)) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 400) begin
+        report_error($sformatf("%0d prefetch grants owed after 400 cycles, 3 expected", l2.grants_active()));
+      end
+      cycles(miss_entries * (REFILL_WAIT + 4) + 2);
+      foreach (others[i]) begin
+        last_hit = fetch(set[others[i]], tag[others[i]], 2'(stimulus.range(0, 3)), 0, EXPECT_HIT);
+      end
+      wait_done(last_hit);
+
+      // bank hits, then the first entry's second beat, then the other two, then the probes
+      completed = '{-1, -1, -1};
+      whole_seen = '{0, 0, 0};
+      ready = -1;
+      hits = 0;
+      started = cycle;
+      while (!(whole_seen[0] && whole_seen[1] && whole_seen[2]) && cycle < started + 1000) begin
+        if (hits == 8) begin
+          l2.beat_limit[entry[0]] = 2;
+        end
+        foreach (entry[role]) begin
+          if (completed[role] < 0 && l2.grants[entry[role]] == null) begin
+            completed[role] = cycle;
+            if (role == 0) begin
+              l2.beat_limit[entry[1]] = 2;
+              l2.beat_limit[entry[2]] = 2;
+            end
+          end
+        end
+        if (ready < 0 && completed[1] >= 0 && completed[2] >= 0) begin
+          ready = (completed[1] > completed[2] ? completed[1] : completed[2]) + 2;
+        end
+
+        if (predictor.waiting() < 2) begin
+          if (ready < 0 || cycle < ready) begin
+            void'(fetch_warm(hits % warm_set.size()));
+            hits++;
+          end
+          else begin
+            int role;
+            role = rotation[probe_ticket.size() % 4];
+            probe_role.push_back(role);
+            probe_ticket.push_back(fetch(set[line[role]], tag[line[role]], 2'(stimulus.range(0, 3))));
+          end
+        end
+        foreach (probe_ticket[p]) begin
+          if (model.done_at.exists(probe_ticket[p]) && model.whole_block[probe_ticket[p]]) begin
+            whole_seen[probe_role[p]] = 1;
+          end
+        end
+        cycles(1);
+      end
+      if (probe_ticket.size() > 0) begin
+        wait_done(probe_ticket[probe_ticket.size() - 1]);
+      end
+
+      // last split and first whole probe of each line
+      last_split = '{-1, -1, -1};
+      first_whole = '{-1, -1, -1};
+      foreach (probe_ticket[p]) begin
+        int role;
+        int ticket;
+        role = probe_role[p];
+        ticket = probe_ticket[p];
+        if (!model.done_at.exists(ticket)) begin
+          report_error($sformatf("probe #%0d of entry %0d was not delivered", ticket, entry[role]));
+        end
+        else if (model.whole_block[ticket]) begin
+          if (first_whole[role] < 0) begin
+            first_whole[role] = p;
+          end
+        end
+        else begin
+          if (first_whole[role] >= 0) begin
+            report_error($sformatf("line of entry %0d in the fill buffer again after a bank hit (probe #%0d)",
+                                   entry[role], ticket));
+          end
+          last_split[role] = p;
+        end
+      end
+      note($sformatf("entries %0d, %0d, %0d complete at %0d, %0d, %0d; %0d probes; first bank hits at %s, %s, %s",
+                     entry[0], entry[1], entry[2], completed[0], completed[1], completed[2], probe_ticket.size(),
+                     probe_time(probe_ticket, first_whole[0]), probe_time(probe_ticket, first_whole[1]),
+                     probe_time(probe_ticket, first_whole[2])));
+      note($sformatf("last fill-buffer hits of entries %0d, %0d, %0d at %s, %s, %s",
+                     entry[0], entry[1], entry[2], probe_time(probe_ticket, last_split[0]),
+                     probe_time(probe_ticket, last_split[1]), probe_time(probe_ticket, last_split[2])));
+
+      // The case holds only if the first entry was written after the other two completed and
+      // before either of them was written.
+      if (first_whole[0] < 0 || first_whole[1] < 0 || first_whole[2] < 0) begin
+        report_error($sformatf("lines of entries %0d, %0d and %0d not all in the banks %0d cycles after they completed",
+                               entry[0], entry[1], entry[2], cycle - completed[0]));
+      end
+      else if (last_split[0] < 0) begin
+        report_error($sformatf("entry %0d was written before entries %0d and %0d were complete, so their order was not tried",
+                               entry[0], entry[1], entry[2]));
+      end
+      else if (first_whole[0] > last_split[1] || first_whole[0] > last_split[2]) begin
+        report_error($sformatf("entry %0d or %0d was written before entry %0d, so their order was not tried",
+                               entry[1], entry[2], entry[0]));
+      end
+      else if (first_whole[1] < last_split[2]) begin
+        note($sformatf("entry %0d written before entry %0d", entry[1], entry[2]));
+      end
+      else if (first_whole[2] < last_split[1]) begin
+        report_error($sformatf("entry %0d was written before entry %0d, which was complete when entry %0d was written",
+                               entry[2], entry[1], entry[0]));
+      end
+      else begin
+        report_error($sformatf("no probe between the writes of entries %0d and %0d, so their order is unknown",
+                               entry[1], entry[2]));
+      end
+    end
+
+    foreach (entry[role]) begin
+      l2.beat_limit[entry[role]] = 2;
+    end
+    wait_quiet();
+    foreach (set[i]) begin
+      if (requests_of(line_of(tag[i], set[i]), first_log) != 0) begin
+        report_error($sformatf("prefetched line %010h requested again", line_of(tag[i], set[i])));
+      end
+      reserved_set.delete(set[i]);
+    end
+  endtask
+
+  function automatic bit first_beats_sent(int entry[3]);
+    foreach (entry[role]) begin
+      if (l2.grants[entry[role]] == null || l2.grants[entry[role]].beats_sent != 1) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Cycle in which a probe was accepted
+  function automatic string probe_time(int probe_ticket[$], int position);
+    if (position < 0) begin
+      return "none";
+    end
+    return $sformatf("%0d", model.accepted_at[probe_ticket[position]]);
+  endfunction
+
+  // Each entry below MISS_ENTRIES - 1 that differs from it in one bit, where a wrong compare
+  // would wrap early.
+  task automatic test_refill_turn();
+    begin_test("refill_turn", "the entry after the last one written is taken next, just below the wrap");
+    l2.latency_min = 1;
+    l2.latency_max = 1;
+    l2.second_gap_max = 0;
+    wait_quiet();
+    for (int position = 0; position < 5; position++) begin
+      int first;
+      first = (miss_entries - 1) & ~(1 << position);
+      if (first != miss_entries - 1 && first > DEMAND_ENTRIES) begin
+        refill_turn_round(first);
+      end
+    end
+    default_knobs();
+    end_test();
+  endtask
+
   // RUNS
   task automatic final_report();
     wait_quiet();
@@ -3377,14 +3617,16 @@
       end
       // Redirects two cycles apart over a waited refill. A refill that dropped a read whose
       // write lost the banks never wrote the line here. Then the fetch cycles that fills take
-      // from a stream of hits, the order in which complete entries are written, and the halves
-      // of fill-buffer hits beside refills with priority.
+      // from a stream of hits, the order in which complete entries are written, the halves of
+      // fill-buffer hits beside refills with priority, and the entry taken after each entry
+      // just below the wrap.
       "refill_starvation": begin
         warm_up(16);
         test_refill_under_redirects(1);
         test_fill_cost();
         test_refill_order();
         test_fill_hit_pairs();
+        test_refill_turn();
       end
       "none": begin
       end
