@@ -83,8 +83,9 @@ Run                           Tests and review items
                               redirected hits every second cycle over a refill
                               that has waited ``REFILL_WAIT`` cycles, and the
                               line must be a bank hit 31 cycles after its beats.
-                              fill_cost, refill_order, fill_hit_pairs: the
-                              refill's cost, order and read port (below).
+                              fill_cost, refill_order, fill_hit_pairs,
+                              refill_turn: the refill's cost, order and read
+                              port (below).
 ============================  ==================================================
 
 Every run ends, where it has no reset in the middle, by reading the five status
@@ -115,16 +116,16 @@ runs from all ones or random values.
 Results
 -------
 
-All twelve runs pass on the RTL of commit abe3845, whose order queues keep
-each slot as its own register, in about 17 s of simulation together. The
-figures below come from ``signoff run`` with ``--only`` on that RTL.
+All twelve runs pass on the RTL of the refill repair (commit eecc10e) with the
+tests of commit 354a50c, in about 18 s of simulation together. The figures
+below come from ``signoff run`` with ``--only`` on that RTL (run record r19).
 
 ==========  =================================================================
 Check       Result
 ==========  =================================================================
 bench       16 of 16 items, ``bench_hit_blocks_per_kcycle`` 1000
 mutants     30 of 30 over all modules, 18 of 20 in control logic
-coverage    99.74% of lines (754 of 756), 99.23% of branches (257 of 259)
+coverage    99.74% of lines (767 of 769), 99.26% of branches (268 of 270)
 ==========  =================================================================
 
 Not reached by coverage: counter saturation at 0xFFFF (it takes 65,535 events
@@ -241,8 +242,18 @@ fill_hit_pairs  In a loop over 20 lines still in the fill       4 of 46     0 of
                 cycle
 ==============  ==============================================  ==========  ===========
 
+refill_turn checks the order itself. For entry 22, and for 21, 19 and 7, which
+differ from ``MISS_ENTRIES`` - 1 in one bit, it makes that entry, the next one
+and entry 4 complete on consecutive cycles with the first one ahead (the L2
+agent's per-source beat limit holds their second beats), and probes the three
+lines in rotation. The next entry must reach the banks before entry 4. It fails
+on abe3845 in every round and on sign-off's mutant 4 (the wrap of ``start``
+taken after entry 22) in round 22, where entry 4 is written 9 cycles before
+entry 23.
+
 Seeds 1 to 21 of the run give the same figures on the current RTL, and each
-check fired once on a bad input made in a scratch copy. The deadline of
+check fired once on a bad input made in a scratch copy, except refill_turn's
+check that no line goes back to the fill buffer after a bank hit. The deadline of
 refill_order counts every redirect and probe since the first line completed,
 about 475 cycles in this run, while every line was in the banks within 190. An
 order that is bounded but up to about 2.5 times slower would therefore pass.

@@ -69,7 +69,14 @@ all modules and 18 of 20 in control logic are caught. A new survivor::
     survivor 4 (all): rtl/ic_refill.sv:201: u_refill.entry[0] stuck at 1 in 'entry == 5'(MISS_ENTRIES - 1)', in the logic of u_refill.start
 
 With it, ``start`` wraps to 0 after entry 22 instead of moving to 23, so entry
-23 waits one more turn. refill_order's deadline is too loose to see that.
+23 waits one more turn. refill_order's deadline is too loose to see that. A
+fourth test, refill_turn (commit 354a50c), checks the order itself: entry 22
+(and 21, 19 and 7), the next entry and entry 4 complete on consecutive cycles,
+and the next entry must reach the banks before entry 4. On the mutant, entry 4
+reached the banks 9 cycles before entry 23, and the test failed; abe3845 fails
+it in every round. The mutant check then caught 30 of 30 over all modules and
+18 of 20 in control logic (the two survivors of earlier runs), with coverage
+of 99.74% of lines and 99.26% of branches.
 
 Layout
 ------
