@@ -263,10 +263,10 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - `r18 <r18_drc_draws.rst>`_
    * - r19
      - eecc10e (refill repair), flow of b50a0c3
-     - Detailed routing of the repaired RTL from empty in the frozen outline; A0's ECO stopped in round 4 on a resizer crash and runs again without buffer removal
-     - -14.8 (A0, SS, after ECO round 3)
-     - -19.2
-     - -1.6 (FF, after detailed routing)
+     - A0 of the repaired RTL from empty in the frozen outline to the end of its ECO (four rounds, the first run of the stage stopped by a resizer crash in round 4); B0 and sign-off not run
+     - +14.9 (A0, SS, flow's extraction)
+     - 0
+     - +10.2 (A0, FF)
      - 0 at global route
      - 0 after detailed routing
      - 33,625, after ECO round 3

@@ -122,3 +122,25 @@ estimate, and the build stopped there. Commit b50a0c3 leaves buffer removal
 out of the A0 ECO, as the B0 stage already does (rounds 1 to 3 had removed
 no buffer), and allows six rounds. The build went on from the routed
 database, since no earlier stage's input had changed.
+
+The ECO stage of b50a0c3 ran again from the routed database. Rounds 1 to 3
+repeated the first run's exactly (798, 147 and 19 changed cells; -12.8, -24.1
+and -14.8 ps), and round 4 changed 5 cells and ended without a miss::
+
+    eco: slow setup WNS 14.9 ps, TNS 0.0 ps; hold WNS 26.8 ps, TNS 0.0 ps
+    eco: fast setup WNS 211.4 ps, TNS 0.0 ps; hold WNS 10.2 ps, TNS 0.0 ps
+    eco: clk slow latency mean 409.9 ps, 378.7 to 447.5 ps, skew 68.9 ps; port registers within 27.5 ps of the mean
+    eco: 7815 hold buffers, 569.7 um2, 6.75% of 8435.7 um2 of cells
+    eco: 0 slew and 0 capacitance violations
+    eco: no miss after round 4
+    eco 5409.56 s
+
+A0's setup at SS ends 5.5 ps under the release's +20.4 ps, and its hold at
+FF 0.5 ps under its +10.7 ps. These are the flow's own figures from extracted
+parasitics, not sign-off's.
+
+Not done in this run: A0's views were being written, and the B0 ECO, the
+committed views and runs/signoff.csv rows, and the sign-off of both revisions
+had not run when the session's work stopped. Neither revision of the repaired
+RTL is signed off.
+

@@ -25,8 +25,11 @@ and complete entries are written in turn, so a complete prefetch line is no
 longer passed over while demand misses go on. Four new tests show both faults
 on the old RTL and pass on the new, and sign-off's mutant check catches 30 of 30
 mutants over all modules and 18 of 20 in control logic on the new RTL. The layout of the repaired RTL from an empty
-build folder is not finished: its ECO stage stopped on a tool crash in round 4
-(run r19) and is being run again. Until it signs off, the current RTL has no
+build folder is not finished. A0 has been built to the end of its ECO stage,
+which ended at +14.9 ps of setup at SS and +10.2 ps of hold at FF by the
+flow's own extraction after a tool crash made it run again without buffer
+removal (run r19). B0's ECO and the sign-off of both revisions have not run.
+Until they sign off, the current RTL has no
 signed-off layout, and the committed views, runs/signoff.csv and the targets
 table below are still release 1.0.2's, built from the RTL of abe3845.
 
