@@ -139,8 +139,25 @@ A0's setup at SS ends 5.5 ps under the release's +20.4 ps, and its hold at
 FF 0.5 ps under its +10.7 ps. These are the flow's own figures from extracted
 parasitics, not sign-off's.
 
-Not done in this run: A0's views were being written, and the B0 ECO, the
-committed views and runs/signoff.csv rows, and the sign-off of both revisions
-had not run when the session's work stopped. Neither revision of the repaired
-RTL is signed off.
+The A0 sign-off script's own checks started on the finished database before
+the build was stopped. The targets script (``scripts/check_targets.tcl``)
+found one miss, which neither the flow nor a sign-off run of the repaired RTL
+has judged yet::
 
+    PASS slvt_share: 9.89% (limit <= 35%), 6165 SLVT, 32621 RVT, 23547 LVT of 62333 standard cells
+    PASS hold_buffer_area: 6.75% (limit < 10%), 7815 hold buffers (0 delay cells), 569.7 of 8435.7 um2 of cells
+    PASS clk_port_skew: 27.5 ps (limit <= 30 ps at SS and FF), 955 port registers
+    PASS clk_insertion_delay: 409.9 ps (limit <= 500 ps at SS), mean of 6216 register clock pins
+    FAIL clock_net_slew: 104.8 ps (limit <= 100 ps at SS and FF), 14929 pins on 4256 clock nets, worst at clkbuf_leaf_47_clk/A (SS)
+    check_targets: 1 of 7 targets missed on /work/r19/build/flow/final.odb
+
+Scan shift through all 8 chains of the final netlist passed (``SCAN TRACE
+PASS: 6390 scan flops on 8 chains``). The clock-net transition of 104.8 ps at
+the input of a leaf buffer is over the specification's 100 ps, and the ECO
+stage does not repair clock nets, so A0 of the repaired RTL misses that limit
+as built.
+
+A0's hand-off views were written. Not done in this run: the B0 ECO, the
+committed views and runs/signoff.csv rows, and the sign-off of both revisions.
+The build was stopped when the B0 stage had just started. Neither revision of
+the repaired RTL is signed off.

@@ -28,7 +28,10 @@ mutants over all modules and 18 of 20 in control logic on the new RTL. The layou
 build folder is not finished. A0 has been built to the end of its ECO stage,
 which ended at +14.9 ps of setup at SS and +10.2 ps of hold at FF by the
 flow's own extraction after a tool crash made it run again without buffer
-removal (run r19). B0's ECO and the sign-off of both revisions have not run.
+removal (run r19). The targets script then found one clock net over the
+100 ps clock transition limit (104.8 ps at a leaf buffer's input at SS), which
+the ECO stage does not repair. B0's ECO and the sign-off of both revisions
+have not run.
 Until they sign off, the current RTL has no
 signed-off layout, and the committed views, runs/signoff.csv and the targets
 table below are still release 1.0.2's, built from the RTL of abe3845.
