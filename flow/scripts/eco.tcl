@@ -82,6 +82,10 @@ proc eco_misses {} {
   if {$slack >= 0 && $slack < $::env(ECO_SETUP_GOAL)} {
     lappend misses [format "slow setup slack %.1f ps, under the goal of %s ps" $slack $::env(ECO_SETUP_GOAL)]
   }
+  set clock_over [clock_nets_over $::clock_slew_limit]
+  if {[llength $clock_over] > 0} {
+    lappend misses "[llength $clock_over] clock nets over [format %.1f $::clock_slew_limit] ps"
+  }
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   if {$slews > 0 || $caps > 0} {
@@ -95,6 +99,107 @@ proc eco_misses {} {
     }
   }
   return $misses
+}
+
+# CLOCK NETS
+# The tree stage sizes and places its buffers from estimated wires. After routing, clknet_3_3_0_clk
+# reached 104.8 ps at SS from extracted parasitics, over the specification's 100 ps for clock nets
+# (run r19): its BUFx12 sat at the west end of its loads, with 44 ps at its output and the leaf
+# buffers 50 to 90 um east and south. A larger driver alone gave 99.2 ps (BUFx16f) and 96.6 ps
+# (BUFx24) on the same wires, since the wire's resistance makes most of the transition. A clock net
+# whose worst pin is over ECO_CLOCK_SLEW_MARGIN percent below the limit therefore first gets its
+# driver moved to the centre of the box around its loads and its own input's driver, which shortens
+# the longest wire while the input wire, driven by a tree buffer with one load, takes up the rest.
+# A driver already within ECO_CLOCK_MOVE um of that centre gets the next size of the clock buffer
+# ladder instead. The moved or resized driver shifts its branch's arrivals by a few ps; the port
+# register trim, the repair and the misses below count from the tree as it then is.
+# The constraints' -clock_path limit did not report that net, so clock nets are measured pin by pin,
+# at both corners. clock_nets_over returns the nets whose worst pin is over the limit, in ps, as a
+# list of {net worst} pairs.
+proc clock_nets_over {limit} {
+  set over {}
+  foreach net [sta::find_all_clk_nets] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "clock net [$net getName] is unknown to the timer"
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      foreach vertex [$pin vertices] {
+        foreach scene $::corners {
+          foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3])}]
+          }
+        }
+      }
+    }
+    if {$worst > $limit} {
+      lappend over [list $net $worst]
+    }
+  }
+  return $over
+}
+set clock_slew_limit 100.0
+set clock_slew_goal [expr {$clock_slew_limit * (100.0 - $::env(ECO_CLOCK_SLEW_MARGIN)) / 100.0}]
+set clock_buffer_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc repair_clock_nets {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set repaired 0
+  foreach entry [clock_nets_over $::clock_slew_goal] {
+    lassign $entry net worst
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set output $iterm
+      } else {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    set master ""
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+    }
+    set step [lsearch -exact $::clock_buffer_ladder $master]
+    if {$step < 0} {
+      puts [format "eco: clock net %s at %.1f ps has no buffer driver to move or resize" [$net getName] $worst]
+      continue
+    }
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach point $points {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [lrange [$output getAvgXY] 1 2] output_x output_y
+    set distance [expr {(abs($x - $output_x) + abs($y - $output_y)) / double($dbu)}]
+    if {$distance > $::env(ECO_CLOCK_MOVE)} {
+      lassign [$driver getLocation] origin_x origin_y
+      $driver setPlacementStatus PLACED
+      $driver setLocation [expr {$origin_x + $x - $output_x}] [expr {$origin_y + $y - $output_y}]
+      puts [format "eco: clock net %s at %.1f ps, driver %s moved %.1f um to (%.1f, %.1f)" [$net getName] \
+        $worst [$driver getName] $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    } elseif {$step < [llength $::clock_buffer_ladder] - 1} {
+      set larger [lindex $::clock_buffer_ladder [expr {$step + 1}]]
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+      puts [format "eco: clock net %s at %.1f ps, driver %s from %s to %s" [$net getName] $worst \
+        [$driver getName] $master $larger]
+    } else {
+      puts [format "eco: clock net %s at %.1f ps, driver %s (%s) has no larger size" [$net getName] $worst \
+        [$driver getName] $master]
+      continue
+    }
+    incr repaired
+  }
+  puts "eco: $repaired clock drivers moved or resized for a goal of [format %.1f $::clock_slew_goal] ps"
 }
 
 # ROUNDS
@@ -123,6 +228,7 @@ for {set round 1} {1} {incr round} {
   }
 
   global_route -start_incremental
+  repair_clock_nets
   if {$round == 1} {
     trim_port_registers
   }
