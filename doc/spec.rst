@@ -772,6 +772,14 @@ registers must be at most 500 ps at SS. The unshared part of the tree takes 5%
 OCV on each side, and at 500 ps that costs under about 50 ps. The ring tree is
 small (175 flops) and sits in the east of the middle band.
 
+CTS sizes and places its buffers from estimated wires, and the extracted
+transition of a long trunk net can exceed them. The ECO stage on the routed
+database therefore measures every pin of every clock net at SS and FF from
+extracted parasitics. Once a round leaves no other miss, the driver of each net
+over 80 ps moves in the next round to the centre of the box around its loads
+and its own input's driver, or, if it is there already, takes the next size of
+``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``.
+
 Clock gating
 ------------
 

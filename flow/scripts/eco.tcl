@@ -82,10 +82,6 @@ proc eco_misses {} {
   if {$slack >= 0 && $slack < $::env(ECO_SETUP_GOAL)} {
     lappend misses [format "slow setup slack %.1f ps, under the goal of %s ps" $slack $::env(ECO_SETUP_GOAL)]
   }
-  set clock_over [clock_nets_over $::clock_slew_limit]
-  if {[llength $clock_over] > 0} {
-    lappend misses "[llength $clock_over] clock nets over [format %.1f $::clock_slew_limit] ps"
-  }
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   if {$slews > 0 || $caps > 0} {
@@ -101,6 +97,19 @@ proc eco_misses {} {
   return $misses
 }
 
+# Clock nets over the goal of the clock net repair, as a miss of their own: the rounds repair them
+# only once no other miss is left (section CLOCK NETS).
+proc clock_misses {} {
+  set misses {}
+  set over [clock_nets_over $::clock_slew_goal]
+  if {[llength $over] > 0} {
+    set worst [tcl::mathfunc::max {*}[lmap entry $over {lindex $entry 1}]]
+    lappend misses [format "%d clock nets over the goal of %.1f ps, worst %.1f ps (limit %.1f ps)" \
+      [llength $over] $::clock_slew_goal $worst $::clock_slew_limit]
+  }
+  return $misses
+}
+
 # CLOCK NETS
 # The tree stage sizes and places its buffers from estimated wires. After routing, clknet_3_3_0_clk
 # reached 104.8 ps at SS from extracted parasitics, over the specification's 100 ps for clock nets
@@ -111,8 +120,12 @@ proc eco_misses {} {
 # driver moved to the centre of the box around its loads and its own input's driver, which shortens
 # the longest wire while the input wire, driven by a tree buffer with one load, takes up the rest.
 # A driver already within ECO_CLOCK_MOVE um of that centre gets the next size of the clock buffer
-# ladder instead. The moved or resized driver shifts its branch's arrivals by a few ps; the port
-# register trim, the repair and the misses below count from the tree as it then is.
+# ladder instead. This repair runs only in a round that follows one with no other miss. Done in
+# round 1, the move changed that round's whole route, and the rounds then ended at -19.2, -12.7,
+# -11.5 and -11.4 ps of setup at SS on the enables of the line state's set gates, where the same
+# rounds without it had ended at +14.9 ps after round 4 (run r19). In a later round it changes only
+# the clock net, its input net and the nets of the cells that legalization moves, which are routed
+# incrementally, and its branch's arrivals move by a few ps, which the misses of that round judge.
 # The constraints' -clock_path limit did not report that net, so clock nets are measured pin by pin,
 # at both corners. clock_nets_over returns the nets whose worst pin is over the limit, in ps, as a
 # list of {net worst} pairs.
@@ -214,6 +227,7 @@ proc repair_clock_nets {} {
 # enables of u_line_state from +10 ps to -8.9 ps again (run r8's ECO on run r7's routed database).
 remove_fillers
 set stage eco
+set clock_round 0
 for {set round 1} {1} {incr round} {
   set eco_route_mode [expr {$round == 1 ? "full" : "incremental"}]
   # Every placed cell is locked, so that legalization moves only new and resized cells.
@@ -228,7 +242,9 @@ for {set round 1} {1} {incr round} {
   }
 
   global_route -start_incremental
-  repair_clock_nets
+  if {$clock_round} {
+    repair_clock_nets
+  }
   if {$round == 1} {
     trim_port_registers
   }
@@ -293,6 +309,9 @@ for {set round 1} {1} {incr round} {
   source [file dirname [info script]]/fill_extract.tcl
 
   set misses [eco_misses]
+  set clock_round [expr {[llength $misses] == 0}]
+  lappend misses {*}[clock_misses]
+  set clock_round [expr {$clock_round && [llength $misses] > 0}]
   if {[llength $misses] == 0} {
     puts "eco: no miss after round $round"
     break
