@@ -161,3 +161,39 @@ A0's hand-off views were written. Not done in this run: the B0 ECO, the
 committed views and runs/signoff.csv rows, and the sign-off of both revisions.
 The build was stopped when the B0 stage had just started. Neither revision of
 the repaired RTL is signed off.
+
+Clock net repair
+----------------
+
+The net over the limit is ``clknet_3_3_0_clk``, from the tree buffer
+``clkbuf_3_3_0_clk`` (``BUFx12``) at (78.9, 127.0) um to four leaf buffers and
+a delay buffer. Its output transition is 44.2 ps at SS; its loads 50 to 90 um
+to the east and south see 102.2 to 104.8 ps, so the wire's resistance makes
+most of the transition. On the same extracted wires a ``BUFx16f`` gave 99.2 ps
+and a ``BUFx24`` 96.6 ps. The next worst clock net was ``delaynet_33_clk`` at
+88.7 ps, and no other was over 80 ps. The constraints' ``-clock_path`` limit of
+100 ps did not report the net, so the ECO stage had no miss for it.
+
+Commit f3ca337 gave the ECO stage a clock net repair: every pin of every clock
+net measured at SS and FF, and the driver of a net over 80 ps moved to the
+centre of the box around its loads and its own input's driver (a one-load net
+from ``delaybuf_117_clk``), or resized when already there. On this database
+the placement estimate of the net fell from 187 to 102 ps, and that of the
+input net rose from 10 to 45 ps. Run again from the routed database with the
+repair in round 1, the ECO moved both drivers (51.1 and 41.0 um), and after
+routing no clock net was over 80 ps. Setup at SS then ended the rounds at
+-19.2, -12.7 and -11.5 ps, and hold at FF at -11.5 ps after round 1 and +9.4
+and +10.1 ps after rounds 2 and 3. The build was stopped in round 4. A
+separate extraction of the database that round 4 had written gave -11.4 ps.
+Each round's setup repair ended at +20.3 to +20.6 ps by its own estimate.
+
+Every worst path ended at the enable of ``u_line_state.g_set[248]``'s split set
+gate, from the live bit of a miss entry or the refill's entry register. The
+gate's clock arrives at 318.4 ps at SS, and the live bits' at 411 to 460 ps,
+behind their entry's own gate. The move of ``clkbuf_3_3_0_clk`` left the launch
+arrival of that path at 459.7 ps, as before. It changed the whole route of
+round 1, though, and the rounds that followed took another course than the
+rounds without it, which had ended at +14.9 ps after round 4. Commit e87f728
+therefore runs the clock net repair only in a round that follows one with no
+other miss, so that it changes only the clock nets, their input nets and the
+nets of cells that legalization moves, routed incrementally.
