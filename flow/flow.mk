@@ -85,10 +85,12 @@ ROUTE_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) ROUTE_PAS
 # of 10 ps and a round only on a miss, clean builds of the same RTL and scripts ended at +3.5 ps (run
 # r12) and +7.5 ps (run r9, and a clean build of release 1.0); setup is now repaired to 20 ps, and
 # the stage goes on until it ends at 10 ps or more. The refill repair's layout ended its first three
-# rounds at -12.8, -24.1 and -14.8 ps (run r19), so up to six rounds are allowed.
+# rounds at -12.8, -24.1 and -14.8 ps (run r19), and the fourth at +14.9 ps. A round of clock net
+# repair follows the first round that leaves no other miss, and may call for a further round of
+# setup or hold repair, so up to eight rounds are allowed.
 ECO_SETTINGS = DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTING_SETTINGS) CELL_PAD=$(CELL_PAD) \
   ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_MARGIN=20 ECO_CLOCK_MOVE=5 ECO_SETUP_MARGIN=20 ECO_SETUP_GOAL=10 ECO_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
-  ECO_PORT_TRIM=20 ECO_ROUNDS=6 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
+  ECO_PORT_TRIM=20 ECO_ROUNDS=8 DELAY_BUFFER=BUFx2_ASAP7_75t_L DELAY_STEP=14
 
 # FINISHING
 # The SRAM abstracts have no layout, so their cells stay empty in the GDS.

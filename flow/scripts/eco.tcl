@@ -243,16 +243,21 @@ for {set round 1} {1} {incr round} {
 
   global_route -start_incremental
   if {$clock_round} {
+    # A clock round moves or resizes clock drivers only. With the repairs after the move in the same
+    # round, repair_design stopped on a signal net beside the driver's old place whose global route
+    # no longer reached its pins (RSZ-0074, run r20). The previous round left no other miss, and
+    # what the move changes is judged when the round ends.
     repair_clock_nets
+  } else {
+    if {$round == 1} {
+      trim_port_registers
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+    # Buffer removal crashed in its slew estimate (Resizer::stitchTrees, signal 11) in round 4 of
+    # run r19, and had removed no buffer in the rounds before, so it is left out as in the B0 stage.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   }
-  if {$round == 1} {
-    trim_port_registers
-  }
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
-  # Buffer removal crashed in its slew estimate (Resizer::stitchTrees, signal 11) in round 4 of run
-  # r19, and had removed no buffer in the rounds before, so it is left out as in the B0 stage.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   # A resized cell keeps its origin and can then overlap a neighbour (hold33986 on run r7's routed
   # database), so resized cells are legalized with the new ones.
   foreach inst [$block getInsts] {
