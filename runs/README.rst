@@ -271,3 +271,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing
      - 33,625, after ECO round 3
      - `r19 <r19_refill_repair.rst>`_
+   * - r20
+     - eecc10e (refill repair), flow of f3ca337, e87f728 and 0236ac6
+     - A0 from empty with the ECO stage's clock net repair: up to the routed database, byte-equal to r19's; ECO rounds 1 to 4 as r19's, then the clock round stopped on RSZ-0074; the stage's second run stopped in round 1; B0 and sign-off not run
+     - +14.9 (A0, SS, after ECO round 4, flow's extraction)
+     - 0
+     - +10.2 (A0, FF, after ECO round 4)
+     - 0 at global route
+     - 0 after detailed routing and ECO rounds 1 to 4
+     - as r19
+     - `r20 <r20_refill_layout.rst>`_

@@ -24,14 +24,23 @@ completes during a stream of hits now costs two fetch cycles instead of three,
 and complete entries are written in turn, so a complete prefetch line is no
 longer passed over while demand misses go on. Four new tests show both faults
 on the old RTL and pass on the new, and sign-off's mutant check catches 30 of 30
-mutants over all modules and 18 of 20 in control logic on the new RTL. The layout of the repaired RTL from an empty
-build folder is not finished. A0 has been built to the end of its ECO stage,
-which ended at +14.9 ps of setup at SS and +10.2 ps of hold at FF by the
-flow's own extraction after a tool crash made it run again without buffer
-removal (run r19). The targets script then found one clock net over the
-100 ps clock transition limit (104.8 ps at a leaf buffer's input at SS), which
-the ECO stage does not repair. B0's ECO and the sign-off of both revisions
-have not run.
+mutants over all modules and 18 of 20 in control logic on the new RTL.
+
+The layout of the repaired RTL is not signed off yet. Its first build from
+empty (run r19) ended A0's ECO at +14.9 ps of setup at SS and +10.2 ps of hold
+at FF by the flow's own extraction, with one clock net over the 100 ps clock
+transition limit (104.8 ps at SS, `clknet_3_3_0_clk`), which the timer's
+clock-path limit does not report. The ECO stage now measures every clock net
+from extracted parasitics and, once a round leaves no other miss, moves the
+driver of a net over 80 ps to the centre of its loads or sizes it up (commits
+f3ca337, e87f728 and 0236ac6). Run r20 ([r20](runs/r20_refill_layout.rst)),
+a second build from empty, repeated run r19's databases up to detailed routing
+byte for byte and its ECO rounds 1 to 4 exactly. Its clock round moved both
+drivers and then stopped on a resizer error (RSZ-0074) in the same round's
+repair; since commit 0236ac6 a clock round repairs nothing else. The stage's
+second run was stopped in its first round, so the clock round has not yet run
+to its end in a build. B0's ECO and the sign-off of both revisions of the
+repaired RTL have not run.
 Until they sign off, the current RTL has no
 signed-off layout, and the committed views, runs/signoff.csv and the targets
 table below are still release 1.0.2's, built from the RTL of abe3845.
@@ -83,8 +92,9 @@ Closed since release 1.0:
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
-- The refill repair's layout and sign-off of A0 and B0 (run r19), and with
-  them new views, runs/signoff.csv rows, release notes and integration notes.
+- The refill repair's layout and sign-off of A0 and B0 (runs r19 and r20),
+  and with them new views, runs/signoff.csv rows, release notes and
+  integration notes.
 - In a loop over lines still in the fill buffer, fill-buffer reads hold the
   read port until the refill has priority, so a fill costs three fetch cycles
   there (two in a stream of bank hits).
