@@ -74,4 +74,18 @@ database ends rounds 1 to 4 exactly where this run's did (+14.9 ps, the same
 two clock nets). The same two drivers moved, legalization moved no other
 cell, 4 nets changed, and ``global_route -end_incremental`` passed. The
 incremental detailed route of those nets started with 80 violations (shorts
-on M4 to M7, and cut spacing).
+on M4 to M7, and cut spacing) and ended its passes at 0. From the new
+extraction::
+
+    test: slow setup WNS -3.9 ps, TNS -4.4 ps; hold WNS 8.0 ps, TNS 0.0 ps
+    test: fast setup WNS 225.4 ps, TNS 0.0 ps; hold WNS -12.8 ps, TNS -167.0 ps
+    test: over 80: 0, over 100: 0
+    test: clknet_3_3_0_clk 69.169
+    test: clknet_3_4_0_clk 72.183
+    test: delaynet_33_clk 60.339
+
+Every clock net is now under 80 ps, and the port registers stay within 27.5 ps
+of the mean at SS and 14.5 ps at FF. The moved drivers shift their branches'
+arrivals, though, and leave setup and hold misses that the stage's next round
+must repair. The thread count of this route was not the stage's, so its
+figures show the kind of change, not the stage's result.
