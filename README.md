@@ -39,7 +39,9 @@ byte for byte and its ECO rounds 1 to 4 exactly. Its clock round moved both
 drivers and then stopped on a resizer error (RSZ-0074) in the same round's
 repair; since commit 0236ac6 a clock round repairs nothing else. The stage's
 second run was stopped in its first round, so the clock round has not yet run
-to its end in a build. B0's ECO and the sign-off of both revisions of the
+to its end in a build. Run by hand on run r19's final database, it brought
+every clock net under 80 ps and left -3.9 ps of setup at SS and -12.8 ps of
+hold at FF, for the stage's next round to repair (run r20's record). B0's ECO and the sign-off of both revisions of the
 repaired RTL have not run.
 Until they sign off, the current RTL has no
 signed-off layout, and the committed views, runs/signoff.csv and the targets
