@@ -188,9 +188,9 @@ that goes first delays its second half only when the fetch was accepted with
 A line whose beats have both arrived, and which is not corrupt, is written to
 the banks in two cycles that fetches leave free, one line at a time. A write
 that has waited ``REFILL_WAIT`` (8) cycles goes ahead of every fetch except the
-first after a redirect. In a stream of bank hits each line written then costs
-two cycles without a transfer. When fetches read the fill buffer in every cycle
-until then, as in a loop over lines still in the fill buffer, it costs three.
+first after a redirect. Each line written then costs at most two cycles without
+a transfer, in a stream of bank hits and in a loop over a line still in the fill
+buffer alike.
 
 Complete lines are written in turn by entry index (``l2_a_source``), starting
 after the entry written last and wrapping from ``MISS_ENTRIES`` - 1 to 0, with

@@ -194,9 +194,12 @@ The fill-buffer read port at the end of each cycle goes to the first of:
 #. the refill, for its next row.
 
 The refill therefore also reads in a cycle whose banks go to a lookup that is
-not a fill-buffer hit. It never reads while it holds a half that is not yet
-written, except row 2e+1 at the edge of Write 0. A refill writes only data that
-it read itself. When the banks are not free in the cycle after a refill read,
+not a fill-buffer hit. A fetch's read of the row that the refill needs next,
+row 2e or row 2e+1, is the refill's read as well: the rows of a complete entry
+no longer change, so the refill takes that half from the read port as it takes
+a half that it read itself. The refill never reads while it holds a half that
+is not yet written, except row 2e+1 at the edge of Write 0. When the banks are
+not free in the cycle after a refill read,
 the refill keeps the half in its own 256-bit register and writes it from there
 at the next edge where the banks are free, without a second read. A refill read
 is therefore never lost to a lookup, and redirects two cycles apart cannot hold
@@ -418,7 +421,7 @@ Step        Work
 Take        In three cycles, choose the entry, load its set and tag, and choose
             the victim from the set's valid bits and PLRU code as they stand.
 Read 0      Read row 2e at the first edge at which the read port goes to the
-            refill (see Bank schedule).
+            refill or a fetch reads that row (see Bank schedule).
 Write 0     At the first edge after the read at which the banks are free,
             write half 0 to the victim's macros of sectors 0 and 1, write
             ``{parity, tag}`` to its tag macro and clear its valid bit. The
@@ -446,11 +449,10 @@ two lines still in the fill buffer therefore lets their refills through and
 returns to full rate.
 
 In a stream of bank hits the refill reads row 2e beside a lookup well before it
-has priority and keeps the half. Priority then stops fetch lookups only for
-Write 0, which also reads row 2e+1, and for Write 1, so a fill costs two fetch
-cycles. Where fill-buffer reads take the port in every cycle until the refill
-has priority, as in a hot loop over lines still in the fill buffer, the read of
-row 2e under priority makes a third.
+has priority and keeps the half. In a loop over a line still in the fill buffer
+the loop's own reads of rows 2e and 2e+1 serve the refill. Priority then stops
+fetch lookups only for Write 0, which also reads row 2e+1, and for Write 1, so
+a fill costs at most two fetch cycles in both.
 
 From Take to Write 1 a refill takes at most ``REFILL_WAIT`` + 4 cycles (12):
 three for Take, six more of waiting, then at most the read, Write 0 and Write 1
@@ -579,9 +581,11 @@ The outcome wherever two requests can meet on one line or one resource:
 | Refill and fetch for the   | A fill-buffer hit, a second half and the waiting fetch   |
 | read port                  | read first. The refill reads in any other cycle, a bank  |
 |                            | lookup's included, and keeps the half until the banks    |
-|                            | are free. A refill with priority goes ahead of the       |
-|                            | waiting fetch and of a second half begun under that      |
-|                            | priority, so halves begun before it stay together.       |
+|                            | are free. A fetch's read of the row that the refill      |
+|                            | needs next is the refill's read too. A refill with       |
+|                            | priority goes ahead of the waiting fetch and of a second |
+|                            | half begun under that priority, so halves begun before   |
+|                            | it stay together.                                        |
 +----------------------------+----------------------------------------------------------+
 | Several complete entries   | Taken in turn by index, from the entry after the last    |
 | waiting for the refill     | one written, so each waits for at most                   |

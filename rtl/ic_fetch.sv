@@ -225,10 +225,16 @@ module ic_fetch #(
   // first lookup after a redirect and a second half begun before it waited.
   // The refill reads the fill buffer in any cycle in which no fill-buffer
   // hit, second half or waiting fetch reads it, a bank lookup's cycle too,
-  // and keeps the half until the banks are free.
+  // and keeps the half until the banks are free. A fetch's read of the row
+  // that the refill needs next is the refill's read as well, since the rows
+  // of a complete entry no longer change.
   logic fetch_go;
   logic fetch_blocked;
   logic fetch_fill_read;
+  logic refill_read_want;
+  logic refill_read_own;
+  logic refill_read_share;
+  logic refill_half;
   logic prefetch_go;
 
   assign fetch_blocked   = inval_now
@@ -237,10 +243,13 @@ module ic_fetch #(
   assign fetch_fill_read = fetch_go && fill_hit;
   assign second_go       = second_candidate && credit_free && !fetch_go && (second_row_early || !refill_priority);
 
-  assign refill_write_go = refill_active && refill_read_done && !fetch_go && !inval_now && !mask_change;
-  assign refill_read_go  = refill_active && !inval_now && !mask_change
-                           && !fetch_fill_read && !second_go && !wait_read_go
-                           && (refill_write_go ? !refill_phase : !refill_read_done);
+  assign refill_write_go   = refill_active && refill_read_done && !fetch_go && !inval_now && !mask_change;
+  assign refill_half       = refill_write_go && !refill_phase ? 1'b1 : refill_phase;
+  assign refill_read_want  = refill_active && !inval_now && !mask_change
+                             && (refill_write_go ? !refill_phase : !refill_read_done);
+  assign refill_read_own   = refill_read_want && !fetch_fill_read && !second_go && !wait_read_go;
+  assign refill_read_share = refill_read_want && fill_read_enable && fill_read_row == {refill_entry, refill_half};
+  assign refill_read_go    = refill_read_own || refill_read_share;
 
   assign prefetch_go = prefetch_valid && !fetch_go && !refill_write_go && !inval_now && !flush_now;
 
@@ -249,10 +258,6 @@ module ic_fetch #(
 
   // MACRO CONTROL
   // Sector s of way w is data macro 4w+s; half h holds sectors 2h and 2h+1.
-  logic refill_half;
-
-  assign refill_half = refill_write_go && !refill_phase ? 1'b1 : refill_phase;
-
   always_comb begin
     if (fetch_go) begin
       bank_address = fetch_set;
@@ -272,7 +277,7 @@ module ic_fetch #(
   end
 
   always_comb begin
-    fill_read_enable = fetch_fill_read || second_go || wait_read_go || refill_read_go;
+    fill_read_enable = fetch_fill_read || second_go || wait_read_go || refill_read_own;
     if (fetch_fill_read) begin
       fill_read_row = {fill_entry, fetch_sector[1]};
     end else if (second_go) begin

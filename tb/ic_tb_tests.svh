@@ -3488,6 +3488,96 @@
     return $sformatf("%0d", model.accepted_at[probe_ticket[position]]);
   endfunction
 
+  // FILL LOOP COST
+  // A loop of one fetch a cycle over one line that is still in the fill buffer: a line that has
+  // just missed, or a prefetched line whose beats have just arrived. Every fetch after the first
+  // is a fill-buffer hit, a half a cycle, until the refill writes the line, and a bank hit after
+  // that. Counted from the first transfer of the second fetch, the line's write may leave at
+  // most two cycles without a transfer (the requirements, Function). The round is an error if no
+  // fetch was a fill-buffer hit, since the case was then not tried, or if the loop did not end
+  // in bank hits.
+  localparam int FILL_LOOP_FETCHES = 48;
+
+  task automatic fill_loop_round(bit prefetched, int round);
+    logic [7:0]  set;
+    logic [32:0] tag;
+    int          tickets[$];
+    int          done_before;
+    int          waited;
+    int          transfers;
+    int          split;
+    int          whole_tail;
+    longint      span;
+    longint      gaps;
+    string       what;
+    what = prefetched ? "prefetched line" : "line that has just missed";
+    set = free_set();
+    reserved_set[set] = 1;
+    tag = clean_tag(set);
+    if (prefetched) begin
+      done_before = l2.grants_done;
+      void'(prefetch(set, tag));
+      waited = 0;
+      while (l2.grants_done == done_before && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 200) begin
+        report_error($sformatf("round %0d: the prefetch's grant did not complete", round));
+      end
+    end
+    for (int i = 0; i < FILL_LOOP_FETCHES; i++) begin
+      tickets.push_back(fetch(set, tag, 2'(stimulus.range(0, 3))));
+    end
+    wait_done(tickets[FILL_LOOP_FETCHES - 1], 2000);
+
+    transfers = 0;
+    split = 0;
+    whole_tail = 0;
+    for (int i = 1; i < FILL_LOOP_FETCHES; i++) begin
+      if (model.whole_block[tickets[i]]) begin
+        transfers++;
+        whole_tail++;
+      end else begin
+        transfers += 2;
+        split++;
+        whole_tail = 0;
+      end
+    end
+    span = model.done_at[tickets[FILL_LOOP_FETCHES - 1]] - model.first_at[tickets[1]] + 1;
+    gaps = span - transfers;
+    note($sformatf("round %0d, %s (set %02h): %0d fill-buffer hits, then %0d bank hits; %0d cycles without a transfer from cycle %0d to %0d, at most 2 allowed",
+                   round, what, set, split, whole_tail, gaps, model.first_at[tickets[1]],
+                   model.done_at[tickets[FILL_LOOP_FETCHES - 1]]));
+    if (split == 0) begin
+      report_error($sformatf("round %0d, %s: no fill-buffer hit, so the line was written before the loop and the case was not tried",
+                             round, what));
+    end
+    if (whole_tail < 8) begin
+      report_error($sformatf("round %0d, %s: the loop ended with %0d bank hits, so the line was not written in it",
+                             round, what, whole_tail));
+    end
+    if (gaps > 2) begin
+      report_error($sformatf("round %0d, %s: the line's write left %0d cycles without a transfer, more than two",
+                             round, what, gaps));
+    end
+    wait_quiet();
+    reserved_set.delete(set);
+  endtask
+
+  task automatic test_fill_loop_cost();
+    begin_test("fill_loop_cost", "a loop of one fetch a cycle over a line still in the fill buffer, after a miss and after a prefetch");
+    l2.latency_min = 1;
+    l2.latency_max = 1;
+    l2.second_gap_max = 0;
+    wait_quiet();
+    for (int round = 0; round < 6; round++) begin
+      fill_loop_round(round % 2 == 1, round);
+    end
+    default_knobs();
+    end_test();
+  endtask
+
   // Each entry below MISS_ENTRIES - 1 that differs from it in one bit, where a wrong compare
   // would wrap early.
   task automatic test_refill_turn();
@@ -3627,6 +3717,7 @@
         test_refill_order();
         test_fill_hit_pairs();
         test_refill_turn();
+        test_fill_loop_cost();
       end
       "none": begin
       end

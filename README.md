@@ -97,9 +97,6 @@ Open:
 - The refill repair's layout and sign-off of A0 and B0 (runs r19 and r20),
   and with them new views, runs/signoff.csv rows, release notes and
   integration notes.
-- In a loop over lines still in the fill buffer, fill-buffer reads hold the
-  read port until the refill has priority, so a fill costs three fetch cycles
-  there (two in a stream of bank hits).
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back 18.7 ps of round
   1's in run r16).
