@@ -102,14 +102,15 @@ Results
 -------
 
 The runs below used two threads on the shared 15-core machine, beside a
-layout build (load average 4 to 7), on the RTL of commit eecc10e.
+layout build (load average 4 to 7), with the read-port rule of the RTL of
+commit efa398e.
 
 ==========================  =========  ===========  ========
 Run                         States     Rules fired  Time (s)
 ==========================  =========  ===========  ========
-Message model               3,191,034  25,712,612   176
-Pipeline, change to 0000    2,619,586  14,804,147   269
-Pipeline, change to 01      3,947,230  20,872,660   369
+Message model               3,191,034  25,712,612   150
+Pipeline, change to 0000    2,474,060  14,023,250   216
+Pipeline, change to 01      3,647,396  19,329,073   281
 ==========================  =========  ===========  ========
 
 All three runs find no error with the rules listed below, and every cover is
@@ -123,7 +124,9 @@ refill's read-port rule: with every second half of a fill-buffer hit going
 ahead of a refill with priority ("refill starved" after 17 cycles), and with
 the refill wait cut from seven cycles to six ("refill starved" after 29 cycles,
 the worst case of one early second half and a first lookup after a redirect
-ahead of each of the refill's three steps).
+ahead of each of the refill's three steps). A third copy, in which a fetch's
+read of the other half of the refill's entry counts as the refill's read,
+fails "refill wrote wrong data" (47,153 states).
 
 What the models leave out
 -------------------------
@@ -167,6 +170,11 @@ banks are free.
 - A refill keeps the half it read from the fill buffer in its own register
   until the banks are free for the write. A read whose write loses the banks is
   not dropped.
+- A fetch's read of the row that the refill needs next (a fill-buffer hit's
+  first half, a second half or the waiting fetch's half) is the refill's read
+  as well. The model then gives the refill the row that the fetch read, and
+  Write 0 and Write 1 check that it is the entry's half they write. Both covers
+  of this (at a plain read and beside Write 0) are hit in both pipeline runs.
 - The bound on the refill wait holds for redirects at least two cycles apart.
   A redirect in every cycle takes every bank cycle and fetches nothing.
 - An entry's A address, and so the order of its beats, is fixed at allocation.

@@ -84,8 +84,8 @@ Run                           Tests and review items
                               that has waited ``REFILL_WAIT`` cycles, and the
                               line must be a bank hit 31 cycles after its beats.
                               fill_cost, refill_order, fill_hit_pairs,
-                              refill_turn: the refill's cost, order and read
-                              port (below).
+                              refill_turn, fill_loop_cost: the refill's cost,
+                              order and read port (below).
 ============================  ==================================================
 
 Every run ends, where it has no reset in the middle, by reading the five status
@@ -250,6 +250,18 @@ lines in rotation. The next entry must reach the banks before entry 4. It fails
 on abe3845 in every round and on sign-off's mutant 4 (the wrap of ``start``
 taken after entry 22) in round 22, where entry 4 is written 9 cycles before
 entry 23.
+
+fill_loop_cost runs six loops of 48 fetches a cycle over one line still in the
+fill buffer with random sectors, alternately a line that has just missed and a
+prefetched line whose second beat has just arrived. Counted from the first
+transfer of the loop's second fetch to its last, the line's write may leave at
+most two cycles without a transfer, the loop must have read the fill buffer at
+least once and must end in at least eight bank hits. At seed 12 the RTL of
+eecc10e leaves three cycles in each round, and the current RTL 1, 0, 0, 0, 0
+and 0. Over seeds 1 to 21 the current RTL leaves at most one. Its two premise
+checks each fired once in a scratch copy of the bench: a round that waited 40
+cycles before its loop (no fill-buffer hit) and a round that asked for 48 bank
+hits.
 
 Seeds 1 to 21 of the run give the same figures on the current RTL, and each
 check fired once on a bad input made in a scratch copy, except refill_turn's

@@ -595,6 +595,7 @@ var
   target: EntryOrNone;
   victim: Way;
   found: boolean;
+  share: boolean;
   l: Line;
 begin
   old := ic;
@@ -976,11 +977,38 @@ begin
         clear_refill();
       end;
     end;
-    if port = REFILL_READ then
+    -- A fetch's read of the row that the refill needs next is the refill's
+    -- read as well: a complete entry's rows no longer change. The refill then
+    -- keeps the row that the fetch read, which Write 0 and Write 1 check.
+    share := false;
+    if port = LOOKUP_HALF then
+      e := ic.f2.fill_entry;
+      h := ic.f2.line;
+    elsif port = SECOND_HALF & old.second.valid then
+      e := old.second.entry;
+      h := 1 - old.second.token.line;
+    elsif port = SECOND_HALF then
+      e := old.f2.fill_entry;
+      h := 1 - old.f2.token.line;
+    elsif port = WAIT_HALF then
+      e := old.wait.entry;
+      h := next_half(old);
+    end;
+    if (port = LOOKUP_HALF | port = SECOND_HALF | port = WAIT_HALF)
+       & (old.refill.phase = NEED_READ | bank = REFILL_WRITE & old.refill.half = 0) then
+      share := e = target & h = ic.refill.half;
+    end;
+    cover "a fetch's read serves the refill" share;
+    cover "a fetch's read serves the refill at Write 0" share & bank = REFILL_WRITE;
+    if port = REFILL_READ | share then
       assert old.refill.phase = NEED_READ | bank = REFILL_WRITE & old.refill.half = 0
         "refill read while it holds an unwritten half";
       ic.refill.phase := HAVE_DATA;
-      ic.refill.data := old.fill[target][ic.refill.half];
+      if share then
+        ic.refill.data := old.fill[e][h];
+      else
+        ic.refill.data := old.fill[target][ic.refill.half];
+      end;
     end;
   end;
 
