@@ -930,10 +930,12 @@ RTL freeze
 
 The RTL was frozen at commit abe3845. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit and
-its run record. The only change since is the refill repair (commits 3621e84,
-0fbe017 and eecc10e, run record r19): the refill's read-port rule, the second
-half of a fill-buffer hit under the refill's priority and the order of complete
-entries (section Refill). The outline that 52% initial utilization gave at the
+its run record. The only changes since are the two refill repairs: the
+refill's read-port rule, the second half of a fill-buffer hit under the
+refill's priority and the order of complete entries (commits 3621e84, 0fbe017
+and eecc10e, run record r19), and a fetch's read of the refill's next row
+serving the refill (commit efa398e, run record r21), all in section Refill
+and section Bank schedule. The outline that 52% initial utilization gave at the
 freeze, which every later layout keeps, is:
 
 =======  ==========  ===========  ===========

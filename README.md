@@ -18,34 +18,26 @@ the 195.4 by 310.0 um die.
 
 ## Status
 
-The RTL has changed since the last release: the refill repair (commits 3621e84,
-0fbe017 and eecc10e, run record [r19](runs/r19_refill_repair.rst)). A fill that
-completes during a stream of hits now costs two fetch cycles instead of three,
-and complete entries are written in turn, so a complete prefetch line is no
-longer passed over while demand misses go on. Four new tests show both faults
-on the old RTL and pass on the new, and sign-off's mutant check catches 30 of 30
-mutants over all modules and 18 of 20 in control logic on the new RTL.
+The RTL has changed since the last release, by two refill repairs. The first
+(commits 3621e84, 0fbe017 and eecc10e, run record [r19](runs/r19_refill_repair.rst))
+brings a fill that completes during a stream of bank hits down to two fetch
+cycles, and writes complete entries in turn, so a complete prefetch line is no
+longer passed over while demand misses go on. The second (commit efa398e, run
+record [r21](runs/r21_shared_refill_read.rst)) lets a fetch's read of the row
+that the refill needs next serve the refill, so a fill in a loop over a line
+still in the fill buffer also costs at most two fetch cycles. Five tests show
+these faults on the old RTL and pass on the new, sign-off's mutant check
+catches 30 of 30 mutants over all modules and 18 of 20 in control logic, and
+the Murphi models pass with the new read-port rule.
 
-The layout of the repaired RTL is not signed off yet. Its first build from
-empty (run r19) ended A0's ECO at +14.9 ps of setup at SS and +10.2 ps of hold
-at FF by the flow's own extraction, with one clock net over the 100 ps clock
-transition limit (104.8 ps at SS, `clknet_3_3_0_clk`), which the timer's
-clock-path limit does not report. The ECO stage now measures every clock net
-from extracted parasitics and, once a round leaves no other miss, moves the
-driver of a net over 80 ps to the centre of its loads or sizes it up (commits
-f3ca337, e87f728 and 0236ac6). Run r20 ([r20](runs/r20_refill_layout.rst)),
-a second build from empty, repeated run r19's databases up to detailed routing
-byte for byte and its ECO rounds 1 to 4 exactly. Its clock round moved both
-drivers and then stopped on a resizer error (RSZ-0074) in the same round's
-repair; since commit 0236ac6 a clock round repairs nothing else. The stage's
-second run was stopped in its first round, so the clock round has not yet run
-to its end in a build. Run by hand on run r19's final database, it brought
-every clock net under 80 ps and left -3.9 ps of setup at SS and -12.8 ps of
-hold at FF, for the stage's next round to repair (run r20's record). B0's ECO and the sign-off of both revisions of the
-repaired RTL have not run.
-Until they sign off, the current RTL has no
-signed-off layout, and the committed views, runs/signoff.csv and the targets
-table below are still release 1.0.2's, built from the RTL of abe3845.
+The layout of the current RTL is not signed off yet. Run r21, a build from
+empty of commit efa398e with `make signoff` and `--record` for both
+revisions, is under way. The ECO stage's clock net repair (commits f3ca337,
+e87f728 and 0236ac6) is described in runs r19 and r20, whose builds of the
+first repair's RTL did not reach sign-off. Until r21 signs off, the current
+RTL has no signed-off layout, and the committed views, runs/signoff.csv and
+the targets table below are still release 1.0.2's, built from the RTL of
+abe3845.
 
 Release 1.0.2 (commit d7bacfb, run r17, [release notes](doc/release_1.0.2.rst))
 is the last release. One `make signoff SIGNOFF_FLAGS=--release` in a fresh
@@ -94,8 +86,8 @@ Closed since release 1.0:
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
-- The refill repair's layout and sign-off of A0 and B0 (runs r19 and r20),
-  and with them new views, runs/signoff.csv rows, release notes and
+- The layout and sign-off of A0 and B0 for the current RTL (run r21, under
+  way), and with them new views, runs/signoff.csv rows, release notes and
   integration notes.
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back 18.7 ps of round
@@ -121,7 +113,7 @@ Open:
 
 The RTL was frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2), which the
-floorplan keeps for later RTL; the refill repair is the only change since (the
+floorplan keeps for later RTL; the two refill repairs are the only changes since (the
 specification's section RTL freeze). signoff/pending is empty; no locked
 limit misstates the requirements.
 
