@@ -26,6 +26,14 @@ puts "eco_before: [sta::max_slew_violation_count] slew and [sta::max_capacitance
 # ECO_PORT_TRIM ps early at SS, from extracted parasitics, gets delay buffers of about DELAY_STEP
 # ps each in front of its clock pin, placed beside it. Routing the block again moved the worst
 # port register by 1 ps in run r7, well inside the 10 ps that the trim leaves.
+# Registers can also sit late: in run r21, input registers of u_request on a register group's
+# two-level subtree arrived 30.7 to 34.4 ps after the mean at SS, because the tree stage can delay
+# an early branch but cannot advance a late one. A port register more than ECO_PORT_TRIM ps late
+# at SS therefore has its clock pin moved from its leaf net to the leaf buffer's input net, which
+# takes that buffer's delay (about 20 ps at SS) out of its clock path. Its clock driver must be a
+# buffer. The nets whose pins change are kept in trim_nets, so that an incremental round routes
+# them again.
+set trim_nets {}
 proc trim_port_registers {} {
   global block
   set port_registers [port_registers]
@@ -34,16 +42,39 @@ proc trim_port_registers {} {
   set master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
   set trimmed 0
   set buffers 0
+  set advanced 0
   foreach {pin corners} $pins {
     if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
       continue
     }
     set early [expr {($mean - [dict get $corners slow]) * 1e12}]
+    set clock_pin [sta::sta_to_db_pin $pin]
+    if {-$early > $::env(ECO_PORT_TRIM)} {
+      set leaf [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts [format "eco: port register %s %.1f ps late at SS, and its clock driver is not a buffer" \
+          [get_full_name [$pin instance]] [expr {-$early}]]
+        continue
+      }
+      set upstream [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      lappend ::trim_nets $leaf $upstream
+      puts [format "eco: port register %s %.1f ps late at SS, clock pin moved from %s to %s" \
+        [get_full_name [$pin instance]] [expr {-$early}] [$leaf getName] [$upstream getName]]
+      incr advanced
+      continue
+    }
     if {$early <= $::env(ECO_PORT_TRIM)} {
       continue
     }
     set count [expr {int(ceil(($early - $::env(ECO_PORT_TRIM)) / $::env(DELAY_STEP)))}]
-    set clock_pin [sta::sta_to_db_pin $pin]
     lassign [[$clock_pin getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       set name "clk_trim$buffers"
@@ -61,6 +92,7 @@ proc trim_port_registers {} {
     incr trimmed
   }
   puts "eco: $trimmed port registers more than $::env(ECO_PORT_TRIM) ps early at SS, $buffers delay buffers"
+  puts "eco: $advanced port registers more than $::env(ECO_PORT_TRIM) ps late at SS, moved one buffer up"
 }
 
 # MISSES
@@ -295,6 +327,10 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
+  foreach net $trim_nets {
+    dict set changed_nets [$net getName] $net
+  }
+  set trim_nets {}
   if {$eco_route_mode eq "incremental"} {
     foreach net [dict values $changed_nets] {
       set wire [$net getWire]
