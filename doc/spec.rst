@@ -771,7 +771,12 @@ for the 24 SRAM clock pins. After CTS we take the SRAM pins off that tree and
 join them to the register tree at points of matching insertion delay, so that
 each macro and the registers it talks to share one tree. Port registers must
 arrive within 30 ps of the mean clock arrival of the registers, because the port
-budgets count from that mean. The mean insertion delay of ``clk`` at the
+budgets count from that mean. The tree stage can delay an early branch but not
+advance a late one, so the ECO stage on the routed database trims the port
+registers of ``clk`` that are more than 20 ps off the mean at SS from
+extracted parasitics: an early one gets ``BUFx2`` delay buffers in front of its
+clock pin, and a late one has its clock pin moved from its leaf net to the
+leaf buffer's input net. The mean insertion delay of ``clk`` at the
 registers must be at most 500 ps at SS. The unshared part of the tree takes 5%
 OCV on each side, and at 500 ps that costs under about 50 ps. The ring tree is
 small (175 flops) and sits in the east of the middle band.
