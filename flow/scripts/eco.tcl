@@ -34,6 +34,7 @@ puts "eco_before: [sta::max_slew_violation_count] slew and [sta::max_capacitance
 # buffer. The nets whose pins change are kept in trim_nets, so that an incremental round routes
 # them again.
 set trim_nets {}
+set trim_removed {}
 proc trim_port_registers {} {
   global block
   set port_registers [port_registers]
@@ -91,8 +92,37 @@ proc trim_port_registers {} {
     }
     incr trimmed
   }
+  # A leaf buffer whose loads have all moved up drives nothing, and its net has no wire to extract,
+  # so the buffer and its net are removed (in run r21 both leaf buffers of clk_group22 were left so).
+  set removed 0
+  set kept {}
+  set unique [dict create]
+  foreach net $::trim_nets {
+    dict set unique [$net getName] $net
+  }
+  foreach net [dict values $unique] {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "" && [llength [$net getBTerms]] == 0} {
+      puts "eco: leaf buffer [$driver getName] drives nothing after the trim, removed with [$net getName]"
+      lappend ::trim_removed $driver
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    } else {
+      lappend kept $net
+    }
+  }
+  set ::trim_nets $kept
   puts "eco: $trimmed port registers more than $::env(ECO_PORT_TRIM) ps early at SS, $buffers delay buffers"
-  puts "eco: $advanced port registers more than $::env(ECO_PORT_TRIM) ps late at SS, moved one buffer up"
+  puts "eco: $advanced port registers more than $::env(ECO_PORT_TRIM) ps late at SS, moved one buffer up, $removed leaf buffers removed"
 }
 
 # MISSES
@@ -187,60 +217,89 @@ proc clock_nets_over {limit} {
 set clock_slew_limit 100.0
 set clock_slew_goal [expr {$clock_slew_limit * (100.0 - $::env(ECO_CLOCK_SLEW_MARGIN)) / 100.0}]
 set clock_buffer_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# clock_net_action gives what the repair would do to one net: {move driver x y distance},
+# {resize driver from to}, or {none reason}.
+proc clock_net_action {net} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set output $iterm
+    } else {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set master ""
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+  }
+  set step [lsearch -exact $::clock_buffer_ladder $master]
+  if {$step < 0} {
+    return [list none "has no buffer driver to move or resize"]
+  }
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [lrange [$output getAvgXY] 1 2] output_x output_y
+  set distance [expr {(abs($x - $output_x) + abs($y - $output_y)) / double($dbu)}]
+  if {$distance > $::env(ECO_CLOCK_MOVE)} {
+    return [list move $driver [expr {$x - $output_x}] [expr {$y - $output_y}] $distance $x $y]
+  }
+  if {$step < [llength $::clock_buffer_ladder] - 1} {
+    return [list resize $driver $master [lindex $::clock_buffer_ladder [expr {$step + 1}]]]
+  }
+  return [list none "driver [$driver getName] ($master) has no larger size"]
+}
+
+# Nets over the goal that the repair can still change. A clock round is run only when there is one,
+# since a round that changes nothing gives the same misses again.
+proc clock_nets_repairable {} {
+  set count 0
+  foreach entry [clock_nets_over $::clock_slew_goal] {
+    if {[lindex [clock_net_action [lindex $entry 0]] 0] ne "none"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc repair_clock_nets {} {
   set dbu [$::block getDbUnitsPerMicron]
   set repaired 0
   foreach entry [clock_nets_over $::clock_slew_goal] {
     lassign $entry net worst
-    set driver ""
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        set output $iterm
-      } else {
-        lappend points [lrange [$iterm getAvgXY] 1 2]
+    set action [clock_net_action $net]
+    switch [lindex $action 0] {
+      move {
+        lassign $action kind driver dx dy distance x y
+        lassign [$driver getLocation] origin_x origin_y
+        $driver setPlacementStatus PLACED
+        $driver setLocation [expr {$origin_x + $dx}] [expr {$origin_y + $dy}]
+        puts [format "eco: clock net %s at %.1f ps, driver %s moved %.1f um to (%.1f, %.1f)" [$net getName] \
+          $worst [$driver getName] $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
-    }
-    set master ""
-    if {$driver ne ""} {
-      set master [[$driver getMaster] getName]
-    }
-    set step [lsearch -exact $::clock_buffer_ladder $master]
-    if {$step < 0} {
-      puts [format "eco: clock net %s at %.1f ps has no buffer driver to move or resize" [$net getName] $worst]
-      continue
-    }
-    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend points [lrange [$iterm getAvgXY] 1 2]
+      resize {
+        lassign $action kind driver master larger
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+        puts [format "eco: clock net %s at %.1f ps, driver %s from %s to %s" [$net getName] $worst \
+          [$driver getName] $master $larger]
       }
-    }
-    set xs {}
-    set ys {}
-    foreach point $points {
-      lappend xs [lindex $point 0]
-      lappend ys [lindex $point 1]
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [lrange [$output getAvgXY] 1 2] output_x output_y
-    set distance [expr {(abs($x - $output_x) + abs($y - $output_y)) / double($dbu)}]
-    if {$distance > $::env(ECO_CLOCK_MOVE)} {
-      lassign [$driver getLocation] origin_x origin_y
-      $driver setPlacementStatus PLACED
-      $driver setLocation [expr {$origin_x + $x - $output_x}] [expr {$origin_y + $y - $output_y}]
-      puts [format "eco: clock net %s at %.1f ps, driver %s moved %.1f um to (%.1f, %.1f)" [$net getName] \
-        $worst [$driver getName] $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    } elseif {$step < [llength $::clock_buffer_ladder] - 1} {
-      set larger [lindex $::clock_buffer_ladder [expr {$step + 1}]]
-      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
-      puts [format "eco: clock net %s at %.1f ps, driver %s from %s to %s" [$net getName] $worst \
-        [$driver getName] $master $larger]
-    } else {
-      puts [format "eco: clock net %s at %.1f ps, driver %s (%s) has no larger size" [$net getName] $worst \
-        [$driver getName] $master]
-      continue
+      default {
+        puts [format "eco: clock net %s at %.1f ps %s" [$net getName] $worst [lindex $action 1]]
+        continue
+      }
     }
     incr repaired
   }
@@ -283,6 +342,10 @@ for {set round 1} {1} {incr round} {
   } else {
     if {$round == 1} {
       trim_port_registers
+      # Removed buffers were locked with the rest at the start of the round.
+      foreach inst $trim_removed {
+        set locked [lsearch -all -inline -not -exact $locked $inst]
+      }
     }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
     # Buffer removal crashed in its slew estimate (Resizer::stitchTrees, signal 11) in round 4 of
@@ -358,6 +421,17 @@ for {set round 1} {1} {incr round} {
     break
   }
   puts "eco: after round $round: [join $misses {; }]"
+  if {$clock_round && [clock_nets_repairable] == 0} {
+    # In run r21 ring_clk_input_net stayed at 95.7 ps, under the limit, behind the input buffer
+    # that sits beside the ring_clk pin, which the ladder does not hold; three clock rounds changed
+    # nothing.
+    foreach entry [clock_nets_over $::clock_slew_goal] {
+      puts [format "eco: clock net %s at %.1f ps %s" [[lindex $entry 0] getName] [lindex $entry 1] \
+        [lindex [clock_net_action [lindex $entry 0]] 1]]
+    }
+    puts "eco: only clock nets that the repair cannot change are left after round $round"
+    break
+  }
   if {$round >= $::env(ECO_ROUNDS)} {
     puts "eco: misses left after the last round, $round"
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 \
