@@ -281,3 +281,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing and ECO rounds 1 to 4
      - as r19
      - `r20 <r20_refill_layout.rst>`_
+   * - r21
+     - efa398e (both refill repairs), flow of efa398e, ECO stage of 290f853
+     - A0 and B0 from empty with ``make signoff --record``: the late port register trim added and the ECO run again; A0's ECO ended after eight rounds; two leaf buffers left unloaded, so the targets script measured no clock target and B0's ECO stopped; A0's ``signoff run`` passed
+     - +12.4 (A0, SS, sign-off)
+     - 0
+     - +7.5 (A0, sign-off)
+     - 0 at global route
+     - 0 after detailed routing and the ECO
+     - 33,649, after ECO round 8
+     - `r21 <r21_shared_refill_read.rst>`_

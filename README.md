@@ -30,14 +30,34 @@ these faults on the old RTL and pass on the new, sign-off's mutant check
 catches 30 of 30 mutants over all modules and 18 of 20 in control logic, and
 the Murphi models pass with the new read-port rule.
 
-The layout of the current RTL is not signed off yet. Run r21, a build from
-empty of commit efa398e with `make signoff` and `--record` for both
-revisions, is under way. The ECO stage's clock net repair (commits f3ca337,
-e87f728 and 0236ac6) is described in runs r19 and r20, whose builds of the
-first repair's RTL did not reach sign-off. Until r21 signs off, the current
-RTL has no signed-off layout, and the committed views, runs/signoff.csv and
-the targets table below are still release 1.0.2's, built from the RTL of
-abe3845.
+The layout of the current RTL is not signed off yet. Run r21
+([r21](runs/r21_shared_refill_read.rst)), a build from empty of commit efa398e
+with `make signoff` and `--record` for both revisions, reached A0's sign-off
+and stopped before B0:
+- Its routed database held three input registers of `u_request` up to 34.4 ps
+  after clk's mean arrival at SS, over the 30 ps target, which the ECO
+  stage's port register trim could not mend: it only delayed early registers.
+  Commit 290f853 moves the clock pin of a register more than 20 ps late one
+  buffer up its tree, and the stage ran again with it. After round 1 every
+  port register of clk was within 19.8 ps of the mean at SS.
+- A0's ECO ended after eight rounds at +12.4 ps of setup at SS and +8.9 ps
+  of hold at FF (flow's extraction), with `ring_clk_input_net` at 95.7 ps,
+  under the 100 ps clock transition limit but over the stage's 80 ps goal.
+- The trim had moved every register of both leaves of `clk_group22` up, so
+  two leaf buffers drove nets with no load and no wire. The targets script
+  then found two drivers unannotated in eco.spef and failed without measuring
+  its four clock targets, and B0's ECO stopped on the same check. A0's
+  `signoff run --record` otherwise passed every check that ran (section
+  Sign-off of the record).
+- Commit bb2dcd4 removes such unloaded leaf buffers in the trim and runs a
+  clock round only when the repair can change a net. Its ECO has not yet run
+  to its end.
+
+Until a build signs off, the current RTL has no signed-off layout, and the
+committed views, runs/signoff.csv and the targets table below are still
+release 1.0.2's, built from the RTL of abe3845. The ECO stage's clock net
+repair (commits f3ca337, e87f728 and 0236ac6) is described in runs r19 and
+r20, whose builds of the first repair's RTL did not reach sign-off.
 
 Release 1.0.2 (commit d7bacfb, run r17, [release notes](doc/release_1.0.2.rst))
 is the last release. One `make signoff SIGNOFF_FLAGS=--release` in a fresh
@@ -86,9 +106,13 @@ Closed since release 1.0:
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
-- The layout and sign-off of A0 and B0 for the current RTL (run r21, under
-  way), and with them new views, runs/signoff.csv rows, release notes and
-  integration notes.
+- The layout and sign-off of A0 and B0 for the current RTL: A0's ECO with
+  commit bb2dcd4, then B0's ECO and the sign-off of both from one build, and
+  with them new views, runs/signoff.csv rows, release notes and integration
+  notes (run r21).
+- `ring_clk_input_net` reached 95.7 ps at SS in run r21, 4.3 ps under the
+  clock transition limit. The input buffer beside the `ring_clk` pin is not
+  one that the ECO stage's clock net repair moves or sizes.
 - B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
   repair works on placement estimates (routing took back 18.7 ps of round
   1's in run r16).
