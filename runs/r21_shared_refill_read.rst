@@ -182,5 +182,42 @@ above, so ``make signoff`` failed. These views and figures are not committed:
 the database holds the two unloaded buffers, its targets are unmeasured and
 B0 was not built.
 
-A second ECO run, with commit bb2dcd4, started at 13:52 from a copy of this
-run's routed database (clone /work/r22); it is recorded with its result.
+Second ECO with bb2dcd4
+-----------------------
+
+A clone of bb2dcd4 at /work/r22 took a copy of this run's databases up to
+detailed routing, with the stage hashes' paths changed to the clone's, and
+ran ``make views`` from 13:52 at the pinned thread counts, beside CI for
+part of round 1. The ECO stage took 6,426 s. Its trim moved the same 22
+late registers, gave the same 110 early ones a delay buffer and removed the
+two leaf buffers of ``clk_group22``. Rounds, by the flow's own extraction:
+
+=====  ===============  =============  ============  ===================================
+Round  Changed cells    Setup SS (ps)  Hold FF (ps)  Misses left
+=====  ===============  =============  ============  ===================================
+1      637 (full        -15.6          not printed   setup; 5 slew; 2 clock nets over
+       route)                                        80 ps, worst 95.4 ps
+2      108              -18.7          not printed   setup; 2 clock nets
+3      54               +8.4           +10.1         setup under the 10 ps goal; clock
+4      2                +16.2          +10.1         2 clock nets, 95.4 ps
+5      1 (clock round)  +15.2          +8.6          ring_clk_input_net at 95.4 ps
+=====  ===============  =============  ============  ===================================
+
+The clock round moved ``clkbuf_3_4_0_clk`` 44.5 um, as in the first run of
+the stage. The stage then ended, since only ``ring_clk_input_net`` was left,
+which the repair cannot change. The finishing stage read +15.2 ps of setup
+at SS and +7.8 ps of hold at FF from eco.spef, port registers of clk within
+20.3 ps of the mean at SS, and 7,858 hold buffers (6.79% of 8,459.5 um2 of
+cells); ``make views`` then wrote every A0 view. ``make check-targets
+TARGETS_SPEF=build/flow/eco.spef`` on this A0 then met all 7 targets::
+
+    PASS slvt_share: 8.67% (limit <= 35%), 5454 SLVT, 34219 RVT, 23219 LVT of 62892 standard cells
+    PASS hold_buffer_area: 6.79% (limit < 10%), 7858 hold buffers (0 delay cells), 574.0 of 8459.5 um2 of cells
+    PASS clock_gated_flops: 91.74% (limit every gate drives flops), 5862 of 6390 flops behind 594 of 594 clock gates
+    PASS clk_port_skew: 20.3 ps (limit <= 30 ps at SS and FF), 955 port registers, SS 20.3 ps (u_output.fq_data[472]$_DFF_P_/CLK), FF 12.2 ps (u_grant.capture_data[139]$_DFF_P_/CLK), SPEF eco.spef
+    PASS ring_clk_port_skew: 22.2 ps (limit <= 30 ps at SS and FF), 35 port registers, SS 22.2 ps (u_ring.u_node.ring_out_data[5]$_SDFF_PN0_/CLK), FF 15.4 ps (u_ring.u_node.ring_out_data[5]$_SDFF_PN0_/CLK), SPEF eco.spef
+    PASS clk_insertion_delay: 425.8 ps (limit <= 500 ps at SS), mean of 6216 register clock pins, FF 258.8 ps, ring_clk SS 224.1 ps and FF 133.5 ps, SPEF eco.spef
+    PASS clock_net_slew: 95.4 ps (limit <= 100 ps at SS and FF), 14903 pins on 4243 clock nets, worst at clkbuf_0_ring_clk/A (SS), SPEF eco.spef
+
+The other own checks, ``signoff run`` on this A0, B0's ECO and B0's
+sign-off did not run in this session.

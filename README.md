@@ -50,8 +50,13 @@ and stopped before B0:
   `signoff run --record` otherwise passed every check that ran (section
   Sign-off of the record).
 - Commit bb2dcd4 removes such unloaded leaf buffers in the trim and runs a
-  clock round only when the repair can change a net. Its ECO has not yet run
-  to its end.
+  clock round only when the repair can change a net. Its ECO, run on a copy
+  of r21's routed database, removed the two buffers and ended after five
+  rounds at +15.2 ps of setup at SS and +7.8 ps of hold at FF by the
+  finishing stage's extraction, and the A0 views were written. The targets
+  script met all 7 targets on it (clk port registers within 20.3 ps, clock
+  nets up to 95.4 ps). That A0 has not been through `signoff run`, and B0's
+  ECO on it has not run.
 
 Until a build signs off, the current RTL has no signed-off layout, and the
 committed views, runs/signoff.csv and the targets table below are still
