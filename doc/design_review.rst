@@ -312,12 +312,15 @@ column.
        +7.5 ps at SS for A0, +2.4 to +11.4 ps for B0.
      - moderate
      - Both ECOs repair setup to 20 ps and run a further round while setup at
-       SS is under 10 ps; A0's ECO has up to four rounds, B0's three.
+       SS is under 10 ps; A0's ECO has up to eight rounds, B0's three.
      - Run r13, for A0: +20.4 ps at SS after four rounds (the goal called the
        fourth, after +9.5 ps), for one more placed cell, 4 more hold buffers
        and 0.05 points of SLVT. Run r14, for B0: +16.6 ps at SS after three
        rounds (+2.5 and -17.7 ps after the first two), for 13 added and 59
        resized cells in the setup repairs; 1.99% changed instances in all.
+       Run r22, on the RTL of both refill repairs: A0 +15.2 ps after five
+       rounds; B0 +1.3 ps after its three rounds (-26.1 and -13.4 ps after
+       the first two), under the goal, which stays open in the README.
    * - RB-3
      - B0's route gave new wires to 3 of A0's 4,058 clock nets (run r12), and
        to 7 in a clean build of release 1.0, although the specification's B0

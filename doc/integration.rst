@@ -3,7 +3,7 @@ Kielce-IC integration notes
 
 ``kielce_ic`` is the 64 KB four-way level-one instruction cache of one core. It
 is a single flat ASAP7 block of 195.372 by 309.960 um with 24 SRAM macros and
-about 41,000 cells, clocked at 850 MHz. The ports and the rules seen at them are
+about 42,600 cells at synthesis, clocked at 850 MHz. The ports and the rules seen at them are
 in the Kielce-IC interface specification. These notes give what the chip needs
 to place, connect, power and time the block.
 
@@ -20,17 +20,18 @@ committed, and each sign-off run compares them with the ones it has just built.
 The GDS, netlists and SPEF are built, not committed, and the release notes give
 their checksums.
 
-Three builds from empty, on two machines, give byte-equal databases at
-every stage, equal views, DEF and netlists, and a GDS and SPEF equal but for
-their dates (runs r16 and r17). The databases are not handed off. A0's final database and B0's keep no
+Builds from empty of one commit give byte-equal databases at every stage,
+equal views, DEF and netlists, and a GDS and SPEF equal but for their dates
+(runs r16 and r17, for release 1.0.2's RTL). The databases are not handed
+off. A0's final database and B0's keep no
 pin access point, so a tool that routes either again computes pin access
 anew. ``scripts/stage_hashes.sh`` prints each file's hash, with a hash of each
 SPEF without its date, each GDS without its dates and each database without
 access points, for comparing two builds.
 
-B0's timing models are release 1.0.2's, which differ from release 1.0.1's
-(B0's setup at SS +18.6 ps against +16.6 ps, hold at FF +5.3 ps in both);
-B0's LEF, SDC, pin order and SRAM power files are unchanged.
+Against release 1.0.2, the timing models and SDCs of both revisions are
+new, since the RTL and the layout changed; the LEF, pin order and SRAM power
+files of both are unchanged byte for byte.
 
 =============================  =================================================
 File                           Contents
@@ -117,20 +118,19 @@ Timing models            ``views/a0/``         ``views/b0/``         no: B0's bu
 GDS, netlists, SPEF      ``build/views/``      ``build/b0/views/``   no
 =======================  ====================  ====================  ===========================
 
-Which build each committed view comes from: A0's text views are from run r13's
-first build from empty (commit 5cef231), and every later build gave them
-again byte for byte. B0's are from run r16's first build from empty (commit
-718519f, models committed in ce49cb4). Release 1.0.2's release run, a build
-from empty at d7bacfb, gave every view of both revisions byte for byte
-(run r17). B0 keeps A0's wiring on all 4,060 clock nets.
+Which build each committed view comes from: the text views of both
+revisions are from run r22, whose A0 stages up to detailed routing are run
+r21's build from empty of commit efa398e and whose ECO and B0 stages ran on
+them at the flow of bb2dcd4. B0 keeps A0's wiring on all 4,243
+clock nets.
 
 The chip's floorplan and pin assignment serve both revisions. Every other
-view must come from the revision that is built, because the ECO changed 1,179
-instances (release 1.0.2, run r17) and B0's constraints carry B0's limits. The
-mean clk insertion delay moved by at most 0.3 ps, the mean ring_clk insertion
-by 0.2 ps and the port registers' spread by at most 0.4 ps at SS and FF
-(``make check-b0`` in run r17's release run), so a chip clock tree balanced to one revision
-serves the other.
+view must come from the revision that is built, because the ECO changed 1,296
+instances (run r22) and B0's constraints carry B0's limits. The mean clk
+insertion delay moved by 0.2 ps, the mean ring_clk insertion by 0.1 ps and
+the port registers' spread by at most 0.9 ps at SS and FF (``make check-b0``
+in run r22), so a chip clock tree balanced to one revision serves the
+other.
 
 Pins
 ----
@@ -219,10 +219,10 @@ Scan enable
 ``scan_en`` is constant in both timed modes and changes only between patterns.
 It reaches the SE pin of every scan flop and clock gate through a buffer tree,
 and its settle budget is 2 ns at SS from the pin, clock latency left out. In
-run r12's A0 final database the last SE pin saw a change 1,302 ps after the
-pin (``u_output.u_data_gate.u_cell_split15``), and 1,295 ps in B0's, so the
-tester must wait at least
-2 ns after it changes ``scan_en`` before the next shift or capture edge. The
+run r22's A0 final database the last SE pin saw a change 1,160.8 ps after
+the pin (``u_way_select.u_data_gate.u_cell_split6``), and 1,147.8 ps in B0's,
+by the finishing stages' timing at SS. The tester must wait at least 2 ns
+after it changes ``scan_en`` before the next shift or capture edge. The
 block's sign-off holds ``scan_en`` by case analysis in each mode and does not
 time it.
 

@@ -7,7 +7,7 @@ lines, takes one fetch per cycle from the branch predictor and sends 64-byte
 blocks to the fetch queue. Misses are held in miss entries, merged, sent to the
 L2 and written back from a fill buffer, and the requested sector of a returning
 line goes straight to the fetch queue. The block is built in ASAP7 at 850 MHz as
-one flat level with 24 SRAM macros and about 40,700 cells.
+one flat level with 24 SRAM macros and about 42,600 cells at synthesis.
 
 We keep the block flat because the macros take half the core and the 512-bit
 buses cross the whole die, so a partition boundary would only cut them. The RTL
@@ -883,8 +883,8 @@ Size
 ~~~~
 
 The requirements ask for about 47,000 cells, with ``MISS_ENTRIES`` from 12 to
-24. The RTL synthesizes to 41,135 cells at 24 entries (41,449 at the freeze),
-and the placed design of run r5 held 60,356 cells in sign-off's count, once
+24. The current RTL synthesizes to 42,571 cells at 24 entries (41,449 at the
+freeze), and run r22's A0 held 62,892 placed cells in sign-off's count, once
 the clock tree, repair and hold buffers were in. The sign-off limits keep the planned size as a
 ceiling of 94,000 cells, set on purpose at twice the first estimate, and the
 size check passes up to 1.5 times that figure. The check therefore bounds a
@@ -924,10 +924,10 @@ Cells (um2)           Core (um2)  W (um)   H (um)   c (um)  North, middle, south
 The frozen RTL reaches 52.03% utilization at an aspect of 1.600. The first and
 last rows show how the outline moves with the cell area. From the freeze on, the
 floorplan keeps the frozen core (``CORE_SIZE`` in the floorplan settings), so a
-later RTL change moves the utilization and not the outline. The RTL of the
-refill repair synthesizes to 41,135 cells of 5,493.4 um2, with 6,390 flops and
-345 clock gates, and fills the frozen core to 52.06%. Cells fill 16% of the
-area the macros leave. The rest carries the 512-bit buses, the repair and hold
+later RTL change moves the utilization and not the outline. The current RTL,
+with both refill repairs, synthesizes to 42,571 cells of 5,598.2 um2, with
+6,390 flops and 345 clock gates, and fills the frozen core to 52.24% (run
+r21). Cells fill 17% of the area the macros leave. The rest carries the 512-bit buses, the repair and hold
 buffers and the free sites the B0 ECO needs.
 
 RTL freeze

@@ -291,3 +291,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing and the ECO
      - 33,649, after ECO round 8
      - `r21 <r21_shared_refill_read.rst>`_
+   * - r22
+     - efa398e (both refill repairs), flow of bb2dcd4
+     - A0's second ECO on a copy of r21's routed database (five rounds), then ``make signoff --record`` for both revisions: A0 and B0 SIGNOFF PASS; B0's ECO ended after its three rounds at +1.3 ps; the committed views and runs/signoff.csv
+     - +15.2 (A0), +1.3 (B0), SS, sign-off
+     - 0
+     - +8.0 (A0), +5.4 (B0), FF, sign-off
+     - 0 at global route (r21's)
+     - 0 after detailed routing, the ECO and B0
+     - 33,649, after A0's ECO
+     - `r22 <r22_signoff_records.rst>`_

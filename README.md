@@ -5,11 +5,11 @@ Kielce-IC (`kielce_ic`) is the 64 KB level-one instruction cache of one core of 
 cycle from the branch predictor, miss entries that merge requests and keep up to
 24 fills outstanding on a TileLink-style L2 port, SEC-DED on the grant data and a
 critical-sector bypass to the fetch queue. It is one flat block in ASAP7 at
-850 MHz with 24 SRAM macros and about 41,400 cells.
+850 MHz with 24 SRAM macros and about 42,600 cells at synthesis.
 
-![Layout of kielce_ic from run r13](doc/images/kielce_ic_layout.png)
+![Layout of kielce_ic from run r22](doc/images/kielce_ic_layout.png)
 
-The picture shows run r13's A0 final DEF and GDS (first build), drawn by `make pictures`
+The picture shows run r22's A0 final DEF and GDS, drawn by `make pictures`
 (`scripts/layout_picture.py`). Data macros are amber, tag macros green and
 fill-buffer macros blue, each labelled with its wrapper instance. Standard
 cells are grey on the pale rows, the white margins round the macros are their
@@ -18,7 +18,7 @@ the 195.4 by 310.0 um die.
 
 ## Status
 
-The RTL has changed since the last release, by two refill repairs. The first
+The RTL has changed since release 1.0.2, by two refill repairs. The first
 (commits 3621e84, 0fbe017 and eecc10e, run record [r19](runs/r19_refill_repair.rst))
 brings a fill that completes during a stream of bank hits down to two fetch
 cycles, and writes complete entries in turn, so a complete prefetch line is no
@@ -30,57 +30,43 @@ these faults on the old RTL and pass on the new, sign-off's mutant check
 catches 30 of 30 mutants over all modules and 18 of 20 in control logic, and
 the Murphi models pass with the new read-port rule.
 
-The layout of the current RTL is not signed off yet. Run r21
-([r21](runs/r21_shared_refill_read.rst)), a build from empty of commit efa398e
-with `make signoff` and `--record` for both revisions, reached A0's sign-off
-and stopped before B0:
-- Its routed database held three input registers of `u_request` up to 34.4 ps
-  after clk's mean arrival at SS, over the 30 ps target, which the ECO
-  stage's port register trim could not mend: it only delayed early registers.
-  Commit 290f853 moves the clock pin of a register more than 20 ps late one
-  buffer up its tree, and the stage ran again with it. After round 1 every
-  port register of clk was within 19.8 ps of the mean at SS.
-- A0's ECO ended after eight rounds at +12.4 ps of setup at SS and +8.9 ps
-  of hold at FF (flow's extraction), with `ring_clk_input_net` at 95.7 ps,
-  under the 100 ps clock transition limit but over the stage's 80 ps goal.
-- The trim had moved every register of both leaves of `clk_group22` up, so
-  two leaf buffers drove nets with no load and no wire. The targets script
-  then found two drivers unannotated in eco.spef and failed without measuring
-  its four clock targets, and B0's ECO stopped on the same check. A0's
-  `signoff run --record` otherwise passed every check that ran (section
-  Sign-off of the record).
-- Commit bb2dcd4 removes such unloaded leaf buffers in the trim and runs a
-  clock round only when the repair can change a net. Its ECO, run on a copy
-  of r21's routed database, removed the two buffers and ended after five
-  rounds at +15.2 ps of setup at SS and +7.8 ps of hold at FF by the
-  finishing stage's extraction, and the A0 views were written. The targets
-  script met all 7 targets on it (clk port registers within 20.3 ps, clock
-  nets up to 95.4 ps). That A0 has not been through `signoff run`, and B0's
-  ECO on it has not run.
+Both revisions of this RTL are signed off in run r22
+([r22](runs/r22_signoff_records.rst)), which wrote the committed views and
+runs/signoff.csv with `--record`:
+- A0: `SIGNOFF PASS kielce_ic: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record`, and every own check passed, the targets script
+  with all 7 targets met.
+- B0: `SIGNOFF PASS kielce_ic_b0: 30 passed; not applicable: antenna,
+  levels, faults, record`, with `make check-b0` (12 checks, 0 of 4,243 clock nets
+  rewired) and scan shift on B0's netlist passing.
 
-Until a build signs off, the current RTL has no signed-off layout, and the
-committed views, runs/signoff.csv and the targets table below are still
-release 1.0.2's, built from the RTL of abe3845. The ECO stage's clock net
-repair (commits f3ca337, e87f728 and 0236ac6) is described in runs r19 and
-r20, whose builds of the first repair's RTL did not reach sign-off.
+Run r22 is not a build from empty. Its A0 stages up to detailed routing are
+run r21's build from empty of efa398e, and its ECO ran on a copy of them
+with the ECO stage of commit bb2dcd4, whose content every later commit
+keeps. Run r23, a build from empty of the current flow in a fresh clone,
+is under way for the release, and until it signs both revisions off no
+release covers the current RTL. Its databases so far equal run r21's byte
+for byte, from synthesis to detailed routing.
+
+The ECO stage's additions since release 1.0.2 are part of the flow at every
+commit, not patches of one layout: the clock net repair (commits f3ca337,
+e87f728 and 0236ac6, runs r19 and r20) and the port register trim's late
+registers and unloaded leaf buffers (commits 290f853 and bb2dcd4, run r21).
+No script or patch of an earlier ECO or metal change is left that this
+layout no longer needs: A0's ECO and the B0 ECO are scripted stages of
+`make signoff`, and no layout-specific patch has been committed.
 
 Release 1.0.2 (commit d7bacfb, run r17, [release notes](doc/release_1.0.2.rst))
-is the last release. One `make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone of d7bacfb with an empty build folder built every stage of A0 and B0
-in 2 h 47 min and gave `SIGNOFF PASS kielce_ic: 30 passed` and `SIGNOFF PASS
-kielce_ic_b0: 31 passed`, with `lock`, `rebuilt` 8 of 8 and `record` 18 of 18
-passing for both and every own check passing. Every database, DEF, netlist
-and view of that build is byte-equal to both of run r16's builds from empty
-on another machine (SPEF and GDS but for their dates), so three builds of
-the flow give one layout. Figures below come from that run
-([r17](runs/r17_release_1_0_2.rst)) and from run r16
-([r16](runs/r16_pin_access_cleared.rst)), whose builds it equals, unless a
-row says otherwise. Run r18 ([r18](runs/r18_drc_draws.rst)) added DRC draws
-on the same release build, and the directed run of the demand queue's last
-slot. Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are
-superseded; 1.0.1's A0 is 1.0.2's, and its B0 took another course.
+is the release of the RTL of abe3845. One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of d7bacfb with an empty build
+folder built every stage of A0 and B0 in 2 h 47 min and signed both off,
+and every database, DEF, netlist and view of that build is byte-equal to
+both of run r16's builds from empty on another machine (SPEF and GDS but
+for their dates). Run r18 ([r18](runs/r18_drc_draws.rst)) added DRC draws
+on that build, and the directed run of the demand queue's last slot.
+Releases 1.0 (e4fa2eb) and 1.0.1 (aa42b41) are superseded.
 
-Closed since release 1.0:
+Closed since release 1.0, and true of the current flow:
 - Repeatable builds. The clock tree's mirroring step runs in a session of
   its own on the written tree database (`flow/scripts/cts_mirror.tcl`). The
   B0 stage frees the access point table in the table's order
@@ -89,43 +75,47 @@ Closed since release 1.0:
   since the router orders them as its threads finish. No later stage, view
   or check reads them. `scripts/stage_hashes.sh` hashes every stage's
   database and view, with second hashes without dates and without access
-  points. Run r16's record holds the table for two builds.
-- Setup margin. A0's ECO and the B0 ECO repair setup to 20 ps and run a
-  further round while setup at SS is under 10 ps. A0 ends at +20.4 ps after
-  four rounds (release 1.0: +3.5 ps), for one more placed cell, 4 more hold
-  buffers and SLVT 7.58% (7.53%). B0 ends at +18.6 ps after three rounds
-  (release 1.0: +11.4 ps). Its setup repair added 9 and resized 46 cells
-  over the rounds, SLVT rising from 7.44% to 7.49% (run r16).
+  points. Run r16's record holds the table for two builds of release
+  1.0.2's RTL. For the current RTL, run r23's build from empty gave
+  databases byte-equal to run r21's from synthesis to detailed routing.
+- Setup margin in A0. A0's ECO repairs setup to 20 ps and runs a further
+  round while setup at SS is under 10 ps, up to eight rounds. For the
+  current RTL it ended after five rounds at +15.2 ps at SS (run r22).
 - B0's clock wiring. The B0 stage holds every clock net as a special net
   with A0's shapes through each route, runs each route attempt in a router
   session of its own, and gives the clock nets A0's wires back. `make
   check-b0` compares every clock net's wires, vias and patches with A0's
-  (`clock_wiring`): 0 of 4,060 nets differ. The check fails on release 1.0's
-  B0 (3 nets) and on the bad input of `make check-b0-fault`.
-- DRC beyond one draw (`make drc-draws`, `scripts/drc_windows.py`). On the
-  release build, 18 draws of A0 cover 359 of the die's 620 windows and 19
-  draws of B0 cover 363, with no marker in any (runs r17 and r18). Of the
-  454 windows that hold a standard-cell row, they read 357 and 361. See the
-  DRC line under Open for the windows that no draw reads.
+  (`clock_wiring`): 0 of 4,243 nets differ in run r22. The check fails on
+  release 1.0's B0 (3 nets) and on the bad input of `make check-b0-fault`.
+- DRC beyond one draw (`make drc-draws`, `scripts/drc_windows.py`). On
+  release 1.0.2's build, 18 draws of A0 cover 359 of the die's 620 windows
+  and 19 draws of B0 cover 363, with no marker in any (runs r17 and r18).
+  The current layout has had only the one draw of each `signoff run`, with
+  no marker (see Open).
 - Release from one invocation from empty at the release commit, with the
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
-- The layout and sign-off of A0 and B0 for the current RTL: A0's ECO with
-  commit bb2dcd4, then B0's ECO and the sign-off of both from one build, and
-  with them new views, runs/signoff.csv rows, release notes and integration
-  notes (run r21).
-- `ring_clk_input_net` reached 95.7 ps at SS in run r21, 4.3 ps under the
-  clock transition limit. The input buffer beside the `ring_clk` pin is not
-  one that the ECO stage's clock net repair moves or sizes.
-- B0's hold slack at FF is 5.3 ps over its 10 ps uncertainty, and B0's setup
-  repair works on placement estimates (routing took back 18.7 ps of round
-  1's in run r16).
-- DRC draws read most of the die but not all of it. Of its 620 windows,
-  166 lie on the SRAMs alone (black boxes in the GDS under straps and
-  wires), and the check draws none of them. Of the 454 with rows, 97 (A0)
-  and 93 (B0) are read by no draw, and the last seeds added one to six
-  windows each (run r18).
+- The release of the current RTL: one build from empty that signs both
+  revisions off with `--release` (run r23, under way), and its release
+  notes.
+- B0's setup margin. The B0 stage ran its three rounds (`B0_ROUNDS`) and
+  ended at +1.3 ps of setup at SS, under its 10 ps goal: routing took back
+  most of each round's repair (-26.1 ps after round 1, -13.4 ps after round
+  2), because the repair times the nets it creates from placement (run
+  r22). The slack is positive at every corner, so B0 meets its limits, but
+  with little margin. B0's hold slack at FF is 5.4 ps over its 10 ps
+  uncertainty.
+- `ring_clk_input_net` reaches 95.4 ps at SS in A0 and 95.7 ps in B0 (run
+  r22), under the 100 ps clock transition limit by 4.6 ps and 4.3 ps. The
+  input buffer beside the `ring_clk` pin is not one that the ECO stage's
+  clock net repair moves or sizes.
+- DRC draws of the current layout. `make drc-draws` has not been run on it:
+  only the one draw of each revision's `signoff run` has read it, with no
+  marker. On release 1.0.2's layout, of the die's 620 windows, 166 lie on
+  the SRAMs alone (black boxes in the GDS under straps and wires) and no
+  draw reads them, and of the 454 with rows 97 (A0) and 93 (B0) were read
+  by none of 18 and 19 draws (run r18).
 - The two control mutants that survive the testbench are not proved
   harmless. `make prove-mutants` shows that the argument for them needs two
   rules of the miss unit's environment and proves the refill's one. With 370
@@ -135,10 +125,11 @@ Open:
 - The demand order queue's last slot, once listed as unreachable, is
   reached: `make check-last-slot` fills it during a flush (run r18), so the
   slot is needed. The top-level testbench never fills it.
-- Weaknesses that stay listed: the RTL check's 584 compare points that rest on
-  random simulation (the fill-buffer macros' write data inputs among them),
-  and the SRAMs' typical-only timing and planning power figures, which make
-  every SRAM path and the power and IR figures estimates.
+- Weaknesses that stay listed: the RTL check's 584 of 22,774 compare points
+  that rest on random simulation in run r22's A0 (the fill-buffer macros'
+  write data inputs among them), and the SRAMs' typical-only timing and
+  planning power figures, which make every SRAM path and the power and IR
+  figures estimates.
 
 The RTL was frozen at commit abe3845, with a core of 191.052 by 305.640 um
 (58,393 um2) and a die of 195.372 by 309.960 um (60,557 um2), which the
@@ -159,46 +150,45 @@ clean clone of e4fa2eb in about 15 minutes, and on clean clones of later commits
 
 ## Targets against results
 
-Sign-off figures are release 1.0.2's release run (run r17, commit d7bacfb,
-RTL of abe3845), and the own scripts' figures are from the same run. They are
-not yet renewed for the refill repair. B0's own limits (hold
-uncertainty 10 ps, data transition 120 ps) are in its SDCs.
+Sign-off figures are from run r22's `signoff run --record` of each revision
+(RTL of efa398e, both refill repairs), and the own scripts' figures from the
+same run. B0's own limits (hold uncertainty 10 ps, data transition
+120 ps) are in its SDCs.
 
-| Target | Specification | A0 (release 1.0.2) | B0 (release 1.0.2) |
+| Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +20.4 ps at SS, +180.2 ps at TT, +226.2 ps at FF | +18.6 ps at SS, +176.5 ps at TT, +224.3 ps at FF |
-| Hold | A0: 5 ps uncertainty; B0: 10 ps | +29.1 ps at SS, +17.5 ps at TT, +10.7 ps at FF in both modes | +23.6 ps at SS, +12.5 ps at TT, +5.3 ps at FF in both modes |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +15.2 ps at SS, +157.9 ps at TT, +208.3 ps at FF | +1.3 ps at SS, +157.4 ps at TT, +207.8 ps at FF |
+| Hold | A0: 5 ps uncertainty; B0: 10 ps | +17.3 ps at SS, +13.2 ps at TT, +8.0 ps at FF in both modes | +10.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF in both modes |
 | Port budgets | fq_ 765 ps, l2_ 640 ps, bp_/pf_ 530 ps, ring 4 ns | sdc, constrained and slack checks pass | same |
-| Max transition, data | A0: 160 ps; B0: 120 ps | electrical check passes in both modes at SS, TT and FF | electrical check passes; worst data net 108.0 ps at SS (B0 survey) |
-| Max transition, clock | 100 ps | 83.1 ps worst on any clock-net pin at SS (targets script) | 83.1 ps (targets script on B0) |
-| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | 21.0 ps at SS, 18.2 ps at FF; mean insertion 424.8 ps at SS | 21.2 ps at SS, 18.3 ps at FF; 425.1 ps (check-b0) |
-| SLVT share | at most 35% of cells | 7.58% of 60,783 cells (targets script) | 7.49% of 61,715 (check-b0) |
-| Hold buffers | under 10% of cell area | 6.85% (7,733 buffers) | 6.76% (7,746 buffers) |
-| B0 changes | at most 4% of A0's instances | n/a | 1.94%: 932 added, 247 resized, 0 moved; 0 of 4,060 clock nets rewired |
-| Outline | 1.6:1, 52% initial utilization | 1.600, 52.03% (core 191.052 x 305.640 um) | frozen from A0 |
-| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass; 18 DRC draws on the release build (359 of 620 windows), no marker (run r18) | same; 19 DRC draws (363 windows), no marker (run r18) |
-| Static IR drop | within 3% per rail | 2.12% (14.9 mV) on VDD, 1.97% on VSS | 2.12% (14.9 mV) on VDD, 1.97% on VSS |
-| Power | workload at TT | 134.6 mW, mostly in the SRAMs | 134.6 mW |
-| Scan | full scan, 8 chains | 8 chains of 797 or 798 flops, shift simulated through every chain; scan_en settles in 1,299 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,339 ps |
-| Clock gating | throughout | 91.8% of 6,383 flops behind 569 clock gates | the same gates (clock tree frozen) |
+| Max transition, data | A0: 160 ps; B0: 120 ps | electrical check passes in both modes at SS, TT and FF; worst 127.9 ps at SS | electrical check passes; worst data net 111.2 ps at SS (B0 survey) |
+| Max transition, clock | 100 ps | 95.4 ps worst on any clock-net pin at SS, at the ring_clk root buffer's input (targets script) | 95.7 ps (targets script on B0) |
+| Clock at port registers | within 30 ps of the mean, insertion at most 500 ps | clk 20.3 ps at SS, 12.2 ps at FF, ring_clk 22.2 ps at SS; mean insertion 425.8 ps at SS | clk 20.3 ps at SS, 12.2 ps at FF, ring_clk 21.3 ps at SS; 425.9 ps (check-b0) |
+| SLVT share | at most 35% of cells | 8.67% of 62,892 cells (targets script) | 8.63% of 63,910 (check-b0) |
+| Hold buffers | under 10% of cell area | 6.79% (7,858 buffers) | 6.71% (7,889 buffers) |
+| B0 changes | at most 4% of A0's instances | n/a | 2.06%: 1,018 added, 278 resized, 0 moved; 0 of 4,243 clock nets rewired |
+| Outline | 1.6:1, 52% initial utilization | 1.600; the frozen core of 191.052 x 305.640 um, 52.03% at the freeze and 52.24% with the current RTL | frozen from A0 |
+| Routing layers | signals on M1 to M7 | M2 to M7; routing and DRC checks pass (one draw, 124 of 620 windows, no marker); no further draws on this layout | same |
+| Static IR drop | within 3% per rail | 2.12% (14.8 mV) on VDD, 1.97% on VSS | 2.12% (14.8 mV) on VDD, 1.97% on VSS |
+| Power | workload at TT | 134.9 mW, mostly in the SRAMs | 134.9 mW |
+| Scan | full scan, 8 chains | 8 chains of 799 or 798 flops, shift simulated through every chain; scan_en settles in 1,160.8 ps of its 2 ns | shift simulated on B0's netlist; scan_en settles in 1,147.8 ps |
+| Clock gating | throughout | 91.7% of 6,390 flops behind 594 clock gates | the same gates (clock tree frozen) |
 | Throughput | one block per cycle on hits, 16 fills outstanding | 1000 blocks per kcycle with 24 fills outstanding | same RTL, B0 proved equal to A0 |
 | Latency | grant sector and redirected hit within 5 cycles | asserted in every testbench run; all pass | same |
-| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 41,449 cells at synthesis; 60,783 placed cells | 61,715 standard cells |
+| Size | about 47,000 cells, MISS_ENTRIES 12 to 24 | 42,571 cells at synthesis; 62,892 placed cells | 63,910 standard cells |
 
-### B0 ECO (release 1.0.2)
+### B0 ECO
 
-Instances changed against A0's 60,807 standard cells and macros: 932 added
-(1.53%), 247 resized (0.41%), 0 moved (0.00%), 1.94% in all. A0's database
+Instances changed against A0's 62,916 standard cells and macros: 1,018 added
+(1.62%), 278 resized (0.44%), 0 moved (0.00%), 2.06% in all. A0's database
 under B0's constraints (before) and B0 (after), one corner and one mode a
-session (B0 survey of the release run, run r17; run r16's two builds gave the
-same figures):
+session (B0 survey of run r22):
 
 | Corner | Mode | Setup WNS before | after | Hold WNS before | after | Worst data net before | after |
 |---|---|---|---|---|---|---|---|
-| SS | func | +20.4 ps | +18.6 ps | +24.1 ps | +23.6 ps | 127.8 ps (150 nets over 120 ps) | 108.0 ps |
-| SS | shift | +1,125.1 ps | +1,125.1 ps | +24.1 ps | +23.6 ps | 127.8 ps | 108.0 ps |
-| FF | func | +226.2 ps | +224.3 ps | +5.7 ps | +5.3 ps | 120.0 ps (1 net over by under 0.1 ps) | 105.5 ps |
-| FF | shift | +1,149.2 ps | +1,149.2 ps | +5.7 ps | +5.3 ps | 120.0 ps | 105.5 ps |
+| SS | func | +15.2 ps | +1.3 ps | +12.3 ps | +10.2 ps | 127.9 ps (150 nets over 120 ps) | 111.2 ps |
+| SS | shift | +1,125.9 ps | +1,125.9 ps | +12.3 ps | +10.2 ps | 127.9 ps | 111.2 ps |
+| FF | func | +208.3 ps | +207.8 ps | +3.0 ps | +5.4 ps | 125.2 ps (3 nets over 120 ps) | 107.0 ps |
+| FF | shift | +1,149.6 ps | +1,149.6 ps | +3.0 ps | +5.4 ps | 125.2 ps | 107.0 ps |
 
 ## Building and testing
 
