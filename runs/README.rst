@@ -301,3 +301,13 @@ detailed placement: every instance, macros (24,908 um2) and taps included.
      - 0 after detailed routing, the ECO and B0
      - 33,649, after A0's ECO
      - `r22 <r22_signoff_records.rst>`_
+   * - r23
+     - efa398e (both refill repairs), flow of bb2dcd4, at commit c74e1b5
+     - Release build from empty with ``make signoff --release``: every stage of A0 and B0 and A0's views byte-equal to runs r21 and r22; A0 SIGNOFF PASS with ``--release``; stopped in the B0 survey, before B0's views, own checks and sign-off
+     - +15.2 (A0, SS, sign-off); B0 +1.3 (flow's extraction)
+     - 0
+     - +8.0 (A0, FF, sign-off)
+     - 0 at global route
+     - 0 after detailed routing, the ECO and B0
+     - 33,649, after A0's ECO
+     - `r23 <r23_release_1_1.rst>`_

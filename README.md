@@ -43,10 +43,20 @@ runs/signoff.csv with `--record`:
 Run r22 is not a build from empty. Its A0 stages up to detailed routing are
 run r21's build from empty of efa398e, and its ECO ran on a copy of them
 with the ECO stage of commit bb2dcd4, whose content every later commit
-keeps. Run r23, a build from empty of the current flow in a fresh clone,
-is under way for the release, and until it signs both revisions off no
-release covers the current RTL. Its databases so far equal run r21's byte
-for byte, from synthesis to detailed routing.
+keeps.
+
+Run r23 ([r23](runs/r23_release_1_1.rst)) is the release build: one `make
+signoff SIGNOFF_FLAGS=--release` from an empty build folder, at commit
+c74e1b5's content. It built every stage of A0 and B0 and A0's views. Every
+A0 database and view is byte-equal to runs r21 and r22 (SPEF and GDS but
+for their dates), and so are B0's database, DEF and netlist, the only B0
+files compared. A0's `signoff run --release` gave `SIGNOFF PASS kielce_ic:
+30 passed; not applicable: frozen, antenna, levels, faults`, with `lock`,
+`rebuilt` 8 of 8, `record` 18 of 18 and every own check passing. The run was
+stopped at 22:45, during the B0 survey, after B0's stage had written its
+database, DEF, netlist, SPEF and GDS and before B0's views, own checks and
+`signoff run --release`, so B0 has no release verdict yet and no release
+covers the current RTL. B0's sign-off figures are run r22's.
 
 The ECO stage's additions since release 1.0.2 are part of the flow at every
 commit, not patches of one layout: the clock net repair (commits f3ca337,
@@ -76,8 +86,9 @@ Closed since release 1.0, and true of the current flow:
   or check reads them. `scripts/stage_hashes.sh` hashes every stage's
   database and view, with second hashes without dates and without access
   points. Run r16's record holds the table for two builds of release
-  1.0.2's RTL. For the current RTL, run r23's build from empty gave
-  databases byte-equal to run r21's from synthesis to detailed routing.
+  1.0.2's RTL. For the current RTL, run r23's build from empty is
+  byte-equal to run r21's up to detailed routing and to run r22's from the
+  ECO to B0's stage, in every file compared.
 - Setup margin in A0. A0's ECO repairs setup to 20 ps and runs a further
   round while setup at SS is under 10 ps, up to eight rounds. For the
   current RTL it ended after five rounds at +15.2 ps at SS (run r22).
@@ -96,9 +107,13 @@ Closed since release 1.0, and true of the current flow:
   committed text views passing `rebuilt` (RB-5, runs r14 and r17).
 
 Open:
-- The release of the current RTL: one build from empty that signs both
-  revisions off with `--release` (run r23, under way), and its release
-  notes.
+- The release of the current RTL. Run r23's build folder holds every stage
+  of both revisions and A0's views; B0's views, own checks and `signoff run
+  --release`, and the release notes, are still to run and be written. `make
+  signoff SIGNOFF_FLAGS=--release` in that folder redoes no stage, writes
+  B0's views and runs both revisions' own checks and sign-off (about an
+  hour and a quarter); one invocation from empty took 5 h 2 min up to B0's
+  stage in run r23, beside other runs.
 - B0's setup margin. The B0 stage ran its three rounds (`B0_ROUNDS`) and
   ended at +1.3 ps of setup at SS, under its 10 ps goal: routing took back
   most of each round's repair (-26.1 ps after round 1, -13.4 ps after round
